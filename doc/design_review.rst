@@ -1,0 +1,135 @@
+=========================
+einbeck-brs design review
+=========================
+
+The plan was reviewed against the requirements before design work started.
+Each row gives a case that the plan failed, its
+severity, the change now in "einbeck-brs specification" (or why none was made),
+and the run that covers it. No requirement was eased. S1 comes from a second
+review of the register access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With two queue entries reserved per grant, four entries let a bank be
+       granted only at edges 0, 2, 6, 8, 12 and so on, 2.67 arrivals per cycle.
+       Without reservations, two grants pass a check of two free entries, one of
+       them completes twice, and three events meet two entries, so a release is
+       lost.
+     - high
+     - A double completion is one entry with a second-epoch flag and makes two
+       messages per engine. One entry is reserved per grant and handed back at
+       the result stage when nothing completes. The depth (4) is derived from
+       the credit loop.
+     - ``test=workload``, ``test=backpressure``
+   * - R2
+     - Never granting a bank three cycles after its last grant locks each bank
+       to one edge parity. Lanes that step across neighbouring banks (lane l,
+       arrival k to bank k+l) then stall, 3.2 arrivals per cycle.
+     - high
+     - Write-back at the first non-read edge from read + 3 on, held in the
+       result register, with forwarding from the previous request at gaps of 2
+       and 3. The crossbar only spaces a bank's grants by two cycles.
+     - ``test=stepping``, ``test=hazard``, bank pipeline model
+   * - R3
+     - An XOR-fold hash does not rotate consecutive groups over the banks.
+       Groups 32 to 35 hit the four banks granted a cycle earlier, 3.6 or 3.0
+       arrivals per cycle.
+     - high
+     - bank = group mod BANKS and index = group div BANKS, at every bank count.
+     - ``test=workload``, ``test=latency``
+   * - R4
+     - The mask is not forwarded. An arrival two cycles after the configuration
+       turn that enables its group reads the old mask, is answered NON_MEMBER,
+       and its barrier never completes.
+     - medium
+     - After a configuration grant the crossbar grants that bank nothing until
+       the turn's write-back.
+     - ``test=config``
+   * - R5
+     - A core reset alone clears the release credit counters while the
+       downstream owes nothing. Every engine stays at zero credits, the queues
+       fill, and ``arr_ready`` falls on every lane for good.
+     - high
+     - The downstream is reset with ``core_rst_n``. Each counter resets to the
+       downstream's buffer depth (``RELEASE_CREDITS``), and a return beyond it
+       sets an error flag.
+     - ``test=core_reset``
+   * - R6
+     - A fabric reset in mid-handshake leaves a stale acknowledge that ends the
+       next write at once, while the orphaned request in the core uses holding
+       registers already reloaded for that write.
+     - medium
+     - The holding registers load only while request and acknowledge are both
+       low, the next transfer waits for the synchronized acknowledge to be low,
+       and the core acts only on a request edge seen after its own reset.
+       Configuration turns never wait for queue credits.
+     - ``test=fabric_reset``
+   * - R7
+     - With two-flop reset synchronizers the slave is still in reset for the
+       master's first transfer after ``hresetn`` rises, which is dropped. On a
+       core reset ``arr_ready`` is still high at the edge that clears the skid
+       buffer, so a flit is taken by logic in reset.
+     - high
+     - Both resets are synchronous to their clocks. ``hresetn`` is the fabric's
+       reset directly. ``core_rst_n`` is registered and spread through regional
+       registers, and the ports close from the first stage and open after the
+       clear sweep.
+     - ``test=fabric_reset``, ``test=core_reset``
+   * - R8
+     - A 64-bit mask written as two 32-bit turns is half old and half new in
+       between. An arrival can complete a torn epoch and release a port that is
+       no longer a member, or a shrunk mask leaves a bit that never matches.
+     - medium
+     - MASK_LO is staged, and the MASK_HI write commits all 64 bits in one turn
+       that also clears both slots and restarts the group at epoch 0.
+     - ``test=config``
+   * - R9
+     - The IR budget took the stated SRAM powers alone. Sign-off adds the
+       Liberty's clock-pin energy (1.345 pJ per edge, about 3 mW per macro),
+       giving about 16 mW per bank and about 4 W/mm² over the bank rows, more
+       than twice the planned figure.
+     - high
+     - The grid and the feed points are sized for that current, the SRAM clocks
+       are gated on idle cycles, and the feed-point pitch is stated.
+     - sign-off power and IR on every full run
+   * - R10
+     - M2, M4 and M8 all run horizontally and the macros block M1 to M4, so the
+       cells in each bank channel and the SRAMs' M4 stripes have no path to the
+       M8 and M9 straps. The flow fails on an unconnected supply.
+     - medium
+     - Vertical M5 straps are a fixed part of the grid, a pair along each
+       channel edge and straps across every macro, counted in the track budget.
+       The M9 pitch is the bank-unit pitch.
+     - CI flow supply check, sign-off grid
+   * - R11
+     - Shift mode holds ``scan_en`` at 1 at every clock gate, and OpenSTA
+       passes no edge through such a gate. The flow would never time or repair
+       hold on about 85% of the chains, about 2,000 repairs, while sign-off
+       times them.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and only sign-off's shift
+       mode holds it at 1. About 2,000 hold buffers are budgeted.
+     - sign-off timing in shift mode at the fast corner
+   * - S1
+     - After a short fabric reset, the old access's acknowledge can complete the
+       next AHB access, because it arrives after the slave has already loaded
+       and requested that access.
+     - high
+     - A counted wait of ``RESET_HOLD_CYCLES`` (16 hclk cycles) after
+       ``hresetn`` before the holding registers are loaded, bounded by both
+       synchronizers, the longest configuration turn and the acknowledge's
+       return.
+     - ``test=fabric_reset``
+
+Two estimates were noted without a fault. The register count may reach 11,000
+to 12,000 flops rather than 8,000, and the farthest status transport may be up
+to about 290 um. Both still fit one cycle, as recomputed in "einbeck-brs
+specification", section Timing plan.

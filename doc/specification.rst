@@ -1,0 +1,1012 @@
+=========================
+einbeck-brs specification
+=========================
+
+einbeck-brs is the barrier reduction slice of a 64-port scale-up accelerator
+switch. Four ingress lanes take 64-bit arrival flits from the switch's ingress
+crossbar. A request crossbar spreads them over eight banks of barrier state,
+each bank answers every arrival with a 16-bit status on its lane's response
+port, and every barrier that completes leaves through four release engines
+toward multicast replication. Member masks and group state are reached over
+AHB-Lite on the fabric clock.
+
+The block is one flat level, ``einbeck_brs``, in ASAP7 at 1.1 GHz. It holds
+about 50,000 standard cells (estimate) and 24 SRAM macros placed around the
+crossbar. The switch die carries eight slices, each owning up to 2,048 barrier
+groups, so every square micron of this block is paid for eight times.
+
+The ports, the formats and the register fields are given in "einbeck-brs
+interface". This document describes how the design produces that behaviour and
+why its sizes are what they are.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - parameter
+     - value
+     - meaning
+   * - ``BANKS``
+     - 8
+     - Number of banks. The design elaborates and works for 6, 7 and 8. Each
+       bank holds 256 groups, so the block serves 256 x BANKS groups.
+   * - ``QUEUE_DEPTH``
+     - 4
+     - Completion queue entries per bank, derived under `Completion credits`_.
+   * - ``RELEASE_CREDITS``
+     - 8
+     - Buffer depth of the downstream multicast replication, and the reset
+       value of each release engine's credit counter.
+   * - ``RESET_HOLD_CYCLES``
+     - 16
+     - hclk cycles that the AHB slave waits after a fabric reset before it
+       hands an access to the core, derived under `Register access`_.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - copies
+     - function
+   * - ingress lane
+     - 4
+     - A two-entry skid buffer as the port register (``arr_ready`` comes from a
+       flop), the parse register with the hash, and a four-entry list of the
+       tags in flight. The lane holds its head flit in the parse register until
+       it is granted.
+   * - request crossbar
+     - 1
+     - Per-bank arbitration of the four lanes and the configuration port, with
+       the turn spacing and the completion credits of every bank. It ends in one
+       request register per bank at the spine centre.
+   * - bank
+     - BANKS
+     - Three SRAM wrappers, turn control, forwarding, classify, merge and
+       compare, the result register, the status register and the completion
+       event.
+   * - response path
+     - 1
+     - Carries each bank's status to its lane's response register and joins it
+       with the lane's oldest tag.
+   * - completion queue
+     - BANKS
+     - ``QUEUE_DEPTH`` entries beside the release engines, one per completion
+       (a double completion is one entry).
+   * - release engine
+     - 4
+     - Engine e serves ports 16e to 16e+15. Round-robin over the queue heads,
+       one message per cycle while it holds a credit.
+   * - AHB-Lite slave
+     - 1
+     - Fabric domain. Address decode, checks, wait states and the fabric side of
+       the handshake.
+   * - configuration port
+     - 1
+     - Core side of the handshake. It serves MASK_LO writes and STATUS itself
+       and is a fifth requester at the crossbar for every other register, with
+       priority over the lanes.
+   * - clear sweep
+     - 1
+     - After a core reset it writes every group's state word to disabled and
+       its bitmap to zero, one index of every bank per cycle.
+   * - reset tree
+     - 1
+     - The core reset port register and five regional reset registers (west,
+       spine, north row, south row, east).
+   * - wrappers
+     -
+     - ``brs_sram_bitmap``, ``brs_sram_mask`` and ``brs_sram_state`` around the
+       macros, ``brs_clock_gate`` around ``ICGx1_ASAP7_75t_L`` and ``brs_sync``,
+       the two-flop synchronizer.
+
+The hash is bank = group mod BANKS and index = group div BANKS. At eight banks
+these are group[2:0] and group[10:3]. Consecutive groups therefore visit
+consecutive banks, which is what lets four lanes keep every bank busy. At 6 or 7
+banks the parse stage does a real division by the constant, which keeps it off
+the crossbar's grant loop.
+
+Pipeline
+========
+
+Edges are counted on ``core_clk`` from the edge that writes the flit into the
+lane's skid buffer (edge 0). The table gives the earliest edge of each step, for
+a flit that is granted at its first chance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - edge
+     - step
+     - placed in
+   * - 0
+     - Flit in the skid buffer (ingress port register)
+     - west zone
+   * - 1
+     - Parse register (bank, index, epoch, port, checks of the reserved bits
+       and the group range)
+     - west zone
+   * - 2
+     - Crossbar grant and the bank's request register. One completion queue
+       entry is reserved. The lane pushes the flit's tag.
+     - spine centre
+   * - 3
+     - SRAM read (all three macros capture the index) and the bank request
+       register. The forwarding match is registered here.
+     - bank channel
+   * - 4
+     - SRAM outputs registered (bitmap 128, mask 64, state 32 bits). The port
+       number is decoded to one-hot in the cycle before.
+     - bank channel
+   * - 5
+     - Result register (new bitmap and state), status register, and either the
+       completion event or the reservation return
+     - bank channel
+   * - 6
+     - Response register drives ``rsp_valid`` and ``rsp_status``. The lane pops
+       the tag.
+     - west zone
+   * - 6 or 7
+     - Write-back of bitmap and state from the result register
+     - bank
+   * - 6
+     - Completion event written into the bank's completion queue
+     - east zone
+   * - 7
+     - Release engines register their messages (``rel_valid``)
+     - east zone
+
+The status latency is therefore 6 cycles to every bank, against the
+specification's limit of 8. The two spare cycles are kept for a transport
+register should the placed design need one. Such a register would be added to
+every bank alike, so the latency stays the same for all of them.
+
+The tag never travels to the banks. A lane is granted at most once per cycle and
+every bank has the same latency, so a lane's statuses return in the order of its
+grants, at most one per cycle. The lane keeps its tags in that order and joins
+the oldest one to each returning status. Four tag entries cover the grants of
+edges 2 to 5 that are still in flight when edge 6 pops the oldest.
+
+Bank turn and forwarding
+========================
+
+The macros are single-port, so a bank cannot read and write at one edge. A
+request reads at edge r. Its result register is loaded at r+2 and written back
+at the first edge from r+3 on that is not a read edge, which is r+3 or r+4. The
+result register holds the new value until then, so no write buffer is needed.
+Only the words that changed are written, and every write is of the whole word
+because the macros have no write mask.
+
+The crossbar grants a bank at most every other cycle and applies no other
+spacing, so a bank can take requests on either edge parity. Two write-backs
+never meet, because the next request's result is two or more cycles later. A
+write-back is moved to r+4 only when r+3 is a read, and then r+4 cannot be a
+read as well.
+
+A request that reads two or three cycles after the previous request to the same
+bank reads before that request's write-back, so the SRAM gives it stale data. If
+both have the same index, the compute stage takes the previous request's result
+register instead of the SRAM register. The match is decided at the read edge and
+registered, so the forwarding mux adds one level to the compute stage. Requests
+four or more cycles apart read fresh data. Only the bitmap and the state word
+are forwarded, because arrivals never change the mask.
+
+Worked example. Group g has the mask {3, 7} and is at epoch 5 with an empty
+current slot. Arrival A (port 3, epoch 5) is granted at edge 2, and arrival B
+(port 7, epoch 5) follows to the same group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 31 31
+
+   * - edge
+     - B granted at 4 (gap 2)
+     - B granted at 5 (gap 3)
+     - B granted at 6 (gap 4)
+   * - 2
+     - A granted
+     - A granted
+     - A granted
+   * - 3
+     - A reads
+     - A reads
+     - A reads
+   * - 4
+     - A's SRAM outputs registered, B granted
+     - A's SRAM outputs registered
+     - A's SRAM outputs registered
+   * - 5
+     - A's result {3}, B reads stale data, match registered
+     - A's result {3}, B granted
+     - A's result {3}
+   * - 6
+     - A writes back
+     - B reads stale data, match registered
+     - A writes back, B granted
+   * - 7
+     - B's result from A's result register, {3, 7} equals the mask, epoch 5
+       completes
+     - A writes back (r+4, since r+3 was B's read)
+     - B reads fresh data {3}
+   * - 8
+     - B writes back (epoch 6, slots empty)
+     - B's result from A's result register, epoch 5 completes
+     - B's SRAM outputs registered
+   * - 9
+     -
+     - B writes back
+     - B's result, epoch 5 completes
+   * - 10
+     -
+     -
+     - B writes back
+
+In all three cases B completes epoch 5 exactly as if A and B had been applied
+one after the other. Without forwarding, B at gap 2 or 3 would read an empty
+slot, answer ACK without completing, and its write-back would erase A's bit.
+
+A configuration turn (granted at edge c) reads at c+1 and writes back at c+4.
+The mask is not forwarded, so after a configuration grant the crossbar grants
+that bank nothing until edge c+4. The next request then reads at c+5, after the
+write-back. A configuration read writes nothing back, and carries its read data
+in the result register, which no request can need in those cycles.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 18 10 10
+
+   * - use
+     - macro
+     - size (um)
+     - per bank
+     - total
+   * - arrival bitmap
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1
+     - 8
+   * - member mask
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 8
+   * - state word
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - word
+     - layout
+   * - bitmap
+     - [63:0] current slot (epoch E), [127:64] next slot (epoch E+1), bit p for
+       port p
+   * - mask
+     - bit p set when port p is a member
+   * - state
+     - [15:0] current epoch E, [16] enabled, [17] retry flag, [18] non-member
+       flag, [31:19] zero
+
+The macros' Liberty is a typical view only (clock to output 218 ps, setup
+50 ps), so sign-off derates their delays by 10% and every SRAM timing figure in
+this document is an estimate. The kit's behavioural models drive ``rd_out`` to
+unknown in a cycle without a chip enable, so the output registers load only on
+the edge after a read. Chip enables are held off while ``scan_en`` is high.
+
+Barrier rules
+=============
+
+An arrival carries group g, port p and epoch e. The bank computes
+d = (e - E) mod 2^16 against the group's current epoch E and applies the first
+rule that matches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 20 30
+
+   * - order
+     - condition
+     - result
+     - change
+   * - 1
+     - a reserved bit is set, or g >= 256 x BANKS
+     - NON_MEMBER
+     - none
+   * - 2
+     - the group is disabled
+     - NON_MEMBER
+     - none
+   * - 3
+     - mask bit p is zero
+     - NON_MEMBER
+     - non-member flag set
+   * - 4
+     - d = 0 and current bit p is set
+     - DUPLICATE
+     - none
+   * - 5
+     - d = 0
+     - ACK
+     - current bit p set
+   * - 6
+     - d = 1 and next bit p is set
+     - DUPLICATE
+     - none
+   * - 7
+     - d = 1
+     - ACK, parked
+     - next bit p set
+   * - 8
+     - 2 <= d < 2^15
+     - RETRY
+     - retry flag set
+   * - 9
+     - d >= 2^15 (behind)
+     - DUPLICATE
+     - none
+
+The retry and non-member flags are sticky until a configuration write replaces
+the state word.
+
+Completion is checked only under rule 5. When the current slot with the new bit
+equals the mask, the arrival completes epoch E. The bank pushes a completion
+event (group, E[4:0], mask), E becomes E+1, the next slot becomes the current
+slot and the next slot is cleared. The status has its completed bit set.
+
+If one port's arrivals were reordered across lanes, the promoted slot can
+already equal the mask. The bank then completes epoch E+1 in the same turn as
+well, E becomes E+2 and both slots are cleared. Both completions travel as one
+queue entry with its double flag set, and each engine sends two messages for it,
+epoch E first. For example, with mask {0, 16} at epoch 0 the bank takes port 0
+epoch 0 (ACK), port 0 epoch 1 (ACK, parked), port 16 epoch 1 (ACK, parked) and
+then port 16 epoch 0. The last one completes epoch 0, the promoted slot {0, 16}
+equals the mask, and epoch 1 completes in the same turn. Engines 0 and 1 each
+send epoch 0 and then epoch 1, engines 2 and 3 send nothing, and the group is
+left at epoch 2 with both slots empty.
+
+Completion credits
+==================
+
+A completion queue must never overflow, so the crossbar reserves one entry for
+each lane grant and grants a bank only while its queue has an unreserved entry.
+The bank hands the reservation back at its result stage when the arrival
+completes nothing. When it completes, the event takes the reserved entry, and
+the queue hands the reservation back once every engine has taken or skipped the
+entry. A double completion still needs only one entry. Configuration turns
+complete nothing and take no reservation, so an AHB access never waits for
+release credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step (edge, grant at edge 2)
+     - completes nothing
+     - completes
+   * - grant, entry reserved
+     - 2
+     - 2
+   * - result stage registers the return or the event
+     - 5
+     - 5
+   * - event written into the queue
+     -
+     - 6
+   * - engines take the entry, entry leaves, return registered
+     -
+     - 7
+   * - reserved count at the crossbar lowered
+     - 6
+     - 8
+   * - first grant that can use the entry again
+     - 7
+     - 9
+
+The grant to return latency is 4 cycles for an arrival that completes nothing
+and 6 cycles for one that completes, when every engine takes the entry at its
+first chance. An entry reserved by the grant at edge t is therefore free again
+for a grant at t+5 or at t+7+w, where w counts the cycles that the entry waits
+beyond edge 7 for the last engine.
+
+A bank is granted at most every second cycle. At a grant at edge t, the entries
+still held are those of the earlier grants that are fewer than 5 (or 7+w) cycles
+back.
+
+* If every arrival completes and w = 0, the grants at t-2, t-4 and t-6 are still
+  held. With the new one that makes 4 entries, so even this case fits.
+* In the sustained workload every fourth arrival to a bank completes. At eight
+  banks that gives each bank one completion every 8 cycles and the block one per
+  cycle, which keeps each engine at one message per cycle. The table shows, for
+  each position of the completing grant among the last four, which earlier
+  grants are still held at a grant at t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - completing grant at
+     - held at the grant at t
+     - entries with the new one
+   * - t-2
+     - t-2, t-4, and t-10 if w >= 4
+     - 4
+   * - t-4
+     - t-2, t-4, and t-12 if w >= 6
+     - 4
+   * - t-6
+     - t-2, t-4, t-6, and t-14 if w >= 8
+     - 4 (5 if w >= 8)
+   * - t (also t-8)
+     - t-2, t-4, and t-8 if w >= 2
+     - 4
+
+At most three earlier grants are held for any w up to 7, so the new grant always
+finds the fourth entry. QUEUE_DEPTH = 4 therefore loses no grant in the
+sustained workload while no entry waits more than 7 cycles for the engines. With completions spread one per cycle the
+engines take every entry at its first chance (w = 0). Three entries would lose
+grants in the sustained workload itself. A fifth entry would only let a bank run
+on longer while the engines are held up, at 85 flops per bank.
+
+Release engines and credits
+===========================
+
+Each queue head carries one done bit per engine. An engine round-robins over the
+heads that are not yet done for it. A head whose 16-bit slice of the mask is
+zero is marked done for that engine when it becomes the head, so skipping costs
+no cycle. The engine sends one message per cycle while its credit counter is
+non-zero. A single entry needs one message and a double entry two, epoch E
+first. The second message of a double need not follow the first directly,
+because the engine's round-robin moves on in between. An entry leaves its queue
+when all four done bits are set, and that hands its reservation back.
+
+The downstream multicast replication must be reset with ``core_rst_n``. Each
+engine's credit counter therefore resets to ``RELEASE_CREDITS`` (8). It counts
+down per message and up per ``rel_credit`` pulse. A pulse that would take it
+above 8 sets that engine's sticky credit error flag (STATUS[3:0]), and the
+counter stays at 8.
+
+The credit loop sets the downstream's return time. A message registered at
+edge m uses a credit at m. A ``rel_credit`` pulse sampled at edge j is
+registered, raises the counter at j+1 and can be used by the message of edge
+j+2. With 8 credits an engine keeps one message per cycle when the credit of
+the message at m is usable by the message at m+8, so j <= m+6. The downstream
+takes the message at edge m+1, so it has five cycles to return the credit.
+
+Register access
+===============
+
+The AHB address is haddr[14:4] group, haddr[3:2] register, haddr[1:0] zero. The
+field layout of every register is given in "einbeck-brs interface", section
+Register map. How each access is served is shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - register
+     - write
+     - read
+   * - MASK_LO
+     - staged in the configuration port, no bank turn
+     - mask[31:0], one bank turn
+   * - MASK_HI
+     - one bank turn writes {data, staged MASK_LO} as the mask, clears both
+       slots and restarts the group at epoch 0, enabled, flags clear
+     - mask[63:32], one bank turn
+   * - STATE
+     - one bank turn writes epoch, enabled and flags, and clears both slots
+     - the state word, one bank turn
+   * - STATUS
+     - served by the configuration port, clears flags
+     - served by the configuration port
+
+Staging MASK_LO and committing all 64 bits with MASK_HI keeps the mask from ever
+being half old and half new. Because the commit restarts the group, changing a
+live group's mask abandons its open epochs.
+
+Handshake. The slave and the core exchange every access through a four-phase
+request and acknowledge with a two-flop synchronizer each way, and a core ready
+level (core out of reset and its sweep done) synchronized into hclk.
+
+1. The slave checks the access in its first data-phase cycle and answers a bad
+   size, alignment or group, or a core that is not ready, with ERROR.
+2. It loads the holding registers (group, register, write, data) and raises the
+   request, but only while the request and the synchronized acknowledge are both
+   low. The holding registers have no reset.
+3. The configuration port acts on a rising edge of the synchronized request that
+   it sees after its own reset. Its previous-request register and the request
+   synchronizer reset high, so a request that stayed up through a core reset is
+   never taken for a new one.
+4. It captures the holding registers, takes a bank turn if the register needs
+   one, and raises the acknowledge with the read data. Both are held until the
+   synchronized request falls.
+5. The slave ends the transfer when it sees the synchronized acknowledge and
+   drops the request. The core then drops the acknowledge.
+
+If the synchronized core ready falls while the request is high, the slave ends
+the transfer with ERROR and drops the request.
+
+The configuration turn is short and fixed. From the synchronized request the
+core takes one cycle to capture the access and one to decode it, the grant comes
+one or two cycles later (two when the bank was granted in the cycle before), and
+the acknowledge rises four cycles after the grant, at the write-back edge. The
+core therefore raises its acknowledge at most 8 core_clk cycles after its
+synchronized request rises.
+
+Counted wait after a fabric reset. A fabric reset drops the request and clears
+the slave, but a request that the core has already seen still runs to its end
+and raises an acknowledge. After a short reset that acknowledge can arrive after
+the slave has loaded the next access and raised a new request, and it would then
+complete the new access. To avoid this, the first access after ``hresetn``
+waits ``RESET_HOLD_CYCLES`` hclk cycles, then for the synchronized acknowledge
+to be low, and only then loads the holding registers. The core ready level is
+not judged during the wait, because its synchronizer is reset with the slave
+and reads low for two cycles after the reset. Accesses that need no core (IDLE,
+BUSY, and ERROR for a bad size, alignment or group) are answered at once even
+then.
+
+The wait must cover the old request's whole return. Counted from the edge at
+which the reset drops the request, at the slow end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cycles
+     - ns
+   * - request synchronizer into the core, which may still show the old rising
+       edge
+     - 2 core_clk
+     - 1.82
+   * - longest configuration turn, synchronized request to acknowledge
+     - 8 core_clk
+     - 7.27
+   * - acknowledge held until the core sees the request low
+     - 1 core_clk
+     - 0.91
+   * - acknowledge synchronizer into hclk, until the synchronized acknowledge
+       is low
+     - 3 hclk
+     - 6.00
+   * - total
+     -
+     - 16.0
+
+The request is dropped at the first edge of the reset, at least one hclk period
+(2 ns) before the first edge at which ``hresetn`` is sampled high, where the
+count starts. The old return is therefore over 14.0 ns (7 hclk cycles) after
+the count starts. RESET_HOLD_CYCLES = 16 gives 32 ns, which leaves 18 ns of
+margin and still holds for a core clock as slow as 2.5 ns
+(11 x 2.5 + 6.0 = 33.5 ns <= 34 ns).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock
+     - func
+     - shift
+     - contents
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - Every lane, bank, queue and engine, the configuration port, all 24
+       SRAM clock pins, 8,000 to 12,000 flops (about 9,000 at eight banks in
+       the first trial synthesis).
+   * - ``hclk``
+     - 2.0 ns (500 MHz)
+     - 10 ns
+     - The AHB slave, about 200 flops. Asynchronous to ``core_clk``.
+
+No clock is divided or generated inside the block. Gated clocks come only from
+``brs_clock_gate``. ``core_clk`` enters on the north edge at the mouth of the
+bank channel nearest the centre, because the centre itself lies between two
+abutting SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - request
+     - hclk
+     - core_clk
+     - ``brs_sync``, resets high with the core
+   * - holding registers
+     - hclk
+     - core_clk
+     - stable while the request is high, captured on its synchronized rising
+       edge
+   * - acknowledge
+     - core_clk
+     - hclk
+     - ``brs_sync``, resets low with the slave
+   * - read data
+     - core_clk
+     - hclk
+     - held while the acknowledge is high
+   * - core ready
+     - core_clk
+     - hclk
+     - ``brs_sync``, resets low with the slave
+
+The constraints bound every crossing path to one core_clk period of data delay
+and give it no hold relation.
+
+Resets
+======
+
+Both reset ports are synchronous to their own clocks and active low. Every flop
+has a synchronous reset or none, and no cell has an asynchronous reset pin.
+
+``hresetn`` is the fabric domain's synchronous reset as it stands, because AHB
+deasserts it on an hclk edge and the slave must take a transfer in the first
+cycle after it. A two-flop reset synchronizer would drop that transfer.
+
+``core_rst_n`` is registered at the port and spread through five regional
+registers. The port stage forces ``arr_ready`` and ``rel_valid`` low, one cycle
+before any logic behind them is reset, so no transfer is taken by logic that is
+about to reset. Everything else resets from the regional stage. One edge with
+``core_rst_n`` sampled low is a full reset. With R the first edge at which it is
+sampled low and E the first edge at which it is sampled high again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - effect
+   * - R+1
+     - ``arr_ready`` and ``rel_valid`` low
+   * - R+2
+     - every lane, the crossbar, banks, queues, engines and the configuration
+       port reset. Statuses and messages in flight are lost.
+   * - E+2
+     - logic leaves reset and the clear sweep writes index 0 of every bank
+   * - E+257
+     - the sweep writes index 255 and the core becomes ready
+   * - E+258
+     - ``arr_ready`` high on all four lanes
+
+A core reset alone loses the statuses of arrivals in flight, empties the
+queues, resets the credit counters to ``RELEASE_CREDITS`` and the staged MASK_LO
+to zero, and runs the clear sweep (256 cycles). The sweep leaves every group
+disabled with empty slots and keeps the masks. While the core is in reset or in
+its sweep, the slave answers accesses that need the core with ERROR.
+
+A fabric reset alone returns the AHB slave to idle and touches no arrival, no
+queue and no bank. An access that was in the core runs to its end, so a write
+reaches its group entirely or not at all. The next core access waits as
+described under `Register access`_.
+
+Scan
+====
+
+Every flop is swapped for an ``SDFH`` scan flop by our own script after
+synthesis, because ``scan_replace`` fails on ASAP7. These scan flops have only a
+QN output, so every chain inverts at each stage. A chain with an odd number of
+flops shifts out the complement of what was shifted in.
+
+There are nine chains. Chains 0 to 7 hold the core_clk flops (1,000 to 1,500
+each) and chain 8 the hclk flops. The flow stitches them after placement in
+placement order, and no chain ends on a synchronizer's first stage. That stage
+must drive only its own second stage and one scan input nearby, to keep its
+resolution time, rather than the long wire to a ``scan_out`` pin. In the RTL
+``scan_out`` is tied to zero.
+
+``scan_en`` drives the test enable of every clock gate and holds every SRAM
+chip enable off while high. The flow's constraints leave ``scan_en`` free so
+that shift paths get hold repair, because OpenSTA passes no edge through a clock
+gate whose test enable is held at 1. Only sign-off's shift mode holds it at 1.
+About 2,000 hold buffers are expected on the chains.
+
+Clock gating
+============
+
+Clock gates are instantiated in the RTL through ``brs_clock_gate``, with
+``scan_en`` on their test enable. There are 112 at eight banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - registers
+     - gates
+     - enable
+   * - SRAM clock pins
+     - 3 per bank
+     - the macro's chip enable of that cycle
+   * - bank request register, stage 4 register
+     - 2 per bank
+     - a request in the stage before
+   * - SRAM output registers
+     - 3 per bank
+     - a read at the edge before
+   * - result register
+     - 1 per bank
+     - a request in the compute stage
+   * - completion queue entries
+     - 4 per bank
+     - a push to that entry
+   * - skid buffer entries
+     - 2 per lane
+     - the entry is the next to be written and the buffer is not full
+
+Gating each SRAM clock on its idle cycles is the main power saving. An idle
+bank's macros draw no clock-pin energy, and the mask macro is clocked only on
+reads and mask commits.
+
+Floorplan
+=========
+
+The floorplan is a slicing structure in the sense of the slicing-tree
+legalization of "Combined Analytical and Deferred-Merge Sizing Algorithms for
+Fixed-Outline Floorplanning" (Hsu, 2011). It is cut horizontally into the north
+bank row (banks 0 to 3, west to east), the spine, and the south bank row
+(banks 4 to 7). Each bank row is cut vertically into the west zone, four bank
+units and the east zone. The structure follows the data flow, so the tree is
+written down directly rather than found by a floorplanner.
+
+A bank unit is the bitmap macro with its pins facing east, a bank channel
+holding that bank's logic, and the mask macro above the state macro with their
+pins facing west. The mask sits above the state macro in both rows. All three
+pin edges line the channel. The kit's macros have their pins on the west edge
+with the address at the top (R0), so each macro is turned until its pins face
+the channel and its address end faces the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - row
+     - bitmap
+     - mask and state
+     - order from the spine
+   * - north
+     - R180
+     - MX
+     - state, then mask
+   * - south
+     - MY
+     - R0
+     - mask, then state
+
+The spine carries the lane buses, the crossbar at its centre, the status return
+to the west, the completion buses to the east and the reservation returns. The
+west zone holds the lanes and, in its south-west corner next to its pins, the
+AHB slave. The lanes' port registers sit beside the spine, up to about 100 um
+from their pins, which the port budget leaves ample time for. The east zone
+holds the completion queues and the release engines.
+
+Sizes. The bank rows are one bitmap tall (84.0 um). The macro area is
+
+* bitmap 16.72 x 84.0 = 1,404.5 um², mask 16.72 x 42.0 = 702.2 um², state
+  8.36 x 42.0 = 351.1 um²,
+* 2,457.8 um² per bank and 19,663 um² for eight banks.
+
+The outline is set from the first synthesis. Core area is (macro area + cell
+area) / 0.56, the starting utilization. The height follows from an aspect of
+about 1.15 (inside the allowed 1.0 to 1.3) and is rounded to whole rows
+(0.27 um), and the spine takes what the two bank rows leave. A channel is at
+least 11 um, or wide enough for its bank's logic at 60% density between the
+2 um keep-outs. The bank-unit pitch, 2 x 16.72 um plus the channel, is rounded
+to four sites (0.216 um), and the west and east zones split the rest of the
+width. Macros sit flush with the core edge (north and south) or at least 14 um
+from it (west and east), so that no short row goes without taps.
+
+With an estimated 6,500 um² of cells, about 400 um² of them in each bank, the
+first estimate is below. A trial synthesis mapped about 5,700 um² before any
+buffering, so the estimate leaves room for repair buffers and the hold buffers
+on the chains. The measured column takes the figures of the first
+synthesis, and the outline is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - first estimate
+     - measured
+   * - cell area
+     - 6,500 um²
+     -
+   * - core area
+     - 46,720 um²
+     -
+   * - core (width x height)
+     - 231.6 x 201.7 um
+     -
+   * - aspect
+     - 1.15
+     -
+   * - utilization, macros included
+     - 56.0%
+     -
+   * - spine height
+     - 33.7 um
+     -
+   * - bank channel
+     - 12.1 um
+     -
+   * - bank-unit pitch
+     - 45.6 um
+     -
+   * - west and east zones
+     - 24.6 um each
+     -
+   * - farthest SRAM address pin from the crossbar
+     - about 135 um
+     -
+   * - farthest status register from the response registers
+     - 180 to 290 um
+     -
+
+Track budget, first estimate. A channel of 12.1 um offers about 250 M5 and
+190 M7 vertical tracks, of which the two M5 supply pairs take about 16. Near the
+spine it carries about 240 signals. Going in are the request (40 bits), the
+shared configuration data (64) and the sweep (9). Coming out are the completion
+event (82), the status (8), the configuration read data (32) and the returns.
+The spine of 33.7 um offers about 700 M4 and 520 M6 horizontal tracks. Its
+busiest cross-section, just west of the centre, carries about 850 signals, about
+70% of them. Most of that is the completion events of the western banks on
+their way east (328) and the lane and bank requests (324).
+
+Pins. The west edge carries the four arrival and response lanes (332 pins, in
+lane order from the north end), the east edge the release lanes (136 pins), and
+the south edge, under the west zone, AHB-Lite and scan. ``core_clk`` and
+``core_rst_n`` are on the north edge. The pin order is listed in "einbeck-brs
+integration notes", section Pins.
+
+Power grid
+==========
+
+Cells take their supply from followpin rails on M1 and M2. The SRAMs take it
+from their horizontal M4 supply stripes. M2, M4 and M8 all run horizontally and
+the macros block M1 to M4, so vertical M5 straps are a fixed part of the grid.
+
+* On M5 a VDD and VSS pair runs along each edge of every bank channel, inside
+  the 2 um keep-out, and pairs cross every macro, the zones and the spine at a
+  regular pitch (5.4 um to start). The channel pairs are counted in the
+  channel's track budget.
+* On M8 horizontal pairs at a regular pitch join the M5 straps.
+* On M9 vertical pairs run at the bank-unit pitch (45.6 um), the VDD strap on
+  each channel's centre line and the VSS strap on each bank-unit boundary. That
+  gives six VDD and five VSS straps across the core.
+* Signals use M1 to M7 only.
+
+Widths start at 0.12 um on M5, 0.5 um on M8 and 1.0 um on M9 and are set by the
+first IR analysis.
+
+Current. Sign-off adds the stated SRAM powers (4, 2 and 1.2 mW) to the Liberty's
+own clock-pin energy, 1.345 pJ per edge. At 1.1 GHz with two edges per cycle
+that is 1.345 x 2 x 1.1 = 2.96 mW per macro, so a bank's SRAMs draw
+7.2 + 3 x 2.96 = 16.1 mW. The eight banks draw 129 mW over bank rows of about
+30,600 um², about 4.2 W/mm². With about 60 mW for the standard cells (first
+estimate) the block draws about 190 mW, about 270 mA per rail at 0.7 V. The IR
+analysis runs at the typical corner, the only one the SRAM models have.
+
+Feed points. The drop is judged at the die's bump sites over the block. They are
+given to sign-off as feed points on M9, every 40 um along each strap, so each
+rail sees a lattice of 45.6 um x 40 um. That is 30 VDD and 25 VSS feed points,
+about 9 mA and 11 mA each on average, and about 14 mA for a point over a bank
+row. The drop
+must stay within 3% on each rail. This block is one level of the switch die, so
+the 3% is its own share, and the die's drop down to the bumps belongs to the
+switch top.
+
+Timing plan
+===========
+
+The budgets below are at SS, 0.63 V, 100 C, with an LVT flop taken as about
+70 ps from clock to output and 20 ps setup, a gate level as about 30 ps, and
+buffered wire as about 75 ps per 100 um. All are estimates until the first
+placement. SRAM figures rest on a typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - path
+     - plan
+     - estimate of 909 ps
+   * - SRAM output to its register
+     - 218 ps derated 10% to 240 ps, about 10 um of wire, setup and the
+       30 ps uncertainty, one cycle
+     - 300 ps
+   * - request register to SRAM address
+     - about 135 um to the farthest pin (100 ps) and the derated 55 ps SRAM
+       setup, one cycle
+     - 260 ps
+   * - compute stage
+     - forwarding mux, epoch compares, classify, merge, 64-bit compares of both
+       slots and the write-data select, about 14 levels, a full cycle from flops
+     - 610 ps
+   * - crossbar grant loop
+     - lane parse register to the spine centre, arbitration, and the grant back
+       to the skid pop, about 200 um in all. If it binds, the crossbar moves
+       west.
+     - 650 ps
+   * - status transport
+     - farthest bank to the response registers, up to 290 um, one cycle
+     - 400 ps
+   * - completion event
+     - bank channel to the east zone, about 210 um, one cycle
+     - 340 ps
+   * - ports
+     - a flop at every port behind only a buffer. Input and output delays take
+       45% (arrival and response), 50% (release) and 40% of the 2 ns fabric
+       period (AHB).
+     - at least 400 ps left
+
+LVT is the base flavour for flops and clock buffers. SLVT is used by timing
+repair only and must stay at or below 28% of cells. RVT may be used off the
+critical paths.
+
+Model checking
+==============
+
+The barrier rules and the bank pipeline are model-checked in Murphi
+(``make model``). The message model covers one group with three ports on two
+lanes, one bank and two release engines, with reordering, park, retry,
+duplicate and release. Its epochs run modulo 8 with the behind rule at 4, which
+is the smallest size at which a retry, a parked arrival and a duplicate of the
+last released epoch can all be in flight. It leaves out configuration turns,
+reserved bits and out-of-range groups, the pipeline timing (each arrival is one
+atomic bank turn) and other groups sharing the engines. The pipeline model
+follows one bank cycle by cycle with its forwarding and its configuration turns
+at gaps of 2, 3 and 4. Each counterexample becomes a bench case in
+``tests/cases``.
+
+Verification
+============
+
+The testbench is written from "einbeck-brs interface" and this document, in
+SystemVerilog, with a reference model of the barrier rules. Its runs are listed
+in "einbeck-brs design review" against the faults they cover. The sustained
+workload gives every bank one arrival every two cycles (lane l in cycle t to
+bank (4t + l) mod BANKS), uses groups with one member in each engine's ports,
+and staggers the groups so that every fourth arrival to a bank completes. It
+returns each release credit in time for one message per cycle. The bench prints
+these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - line
+     - meaning
+   * - ``FIGURE banks N``
+     - BANKS as built, read from STATUS[11:8]
+   * - ``FIGURE arrivals_per_cycle X``
+     - accepted flits per cycle over the steady part of the workload
+   * - ``FIGURE releases_per_cycle X``
+     - release messages per cycle over the same window
+   * - ``FIGURE status_latency_max_cycles N``
+     - largest latency over all banks, without contention
+   * - ``FIGURE status_latency_min_cycles N``
+     - smallest latency over all banks, without contention
+
+The last line of a passing run is ``BENCH PASS``. The goals ask for at least
+0.995 x BANKS/2 arrivals and release messages per cycle and a latency of at most
+8 cycles, the same to every bank.
