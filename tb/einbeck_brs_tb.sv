@@ -1,0 +1,2139 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of einbeck_brs, scored against the barrier reference model
+module einbeck_brs_tb;
+
+  import brs_ref_model::*;
+
+  localparam int BANKS = 8;
+  localparam int GROUPS = 256 * BANKS;
+  localparam int LANES = 4;
+  localparam int ENGINES = 4;
+  localparam int LATENCY = 6;
+  localparam int RELEASE_CREDITS = 8;
+  localparam int SWEEP_OPEN = 259;
+  localparam int AHB_TIMEOUT = 400;
+  localparam int STATUS_TIMEOUT = 3000;
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  // Clocks
+  real core_period_ns = 0.909;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.909;
+    end
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts at an odd offset so that its edges drift across the core clock
+  initial begin
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  // Design ports
+  logic core_rst_n = 1'b0;
+  logic lane_valid [LANES] = '{default: 1'b0};
+  logic [63:0] lane_flit [LANES] = '{default: 64'd0};
+  wire [3:0] arr_valid = {lane_valid[3], lane_valid[2], lane_valid[1], lane_valid[0]};
+  wire [255:0] arr_flit = {lane_flit[3], lane_flit[2], lane_flit[1], lane_flit[0]};
+  wire [3:0] arr_ready;
+  wire [3:0] rsp_valid;
+  wire [63:0] rsp_status;
+  wire [3:0] rel_valid;
+  wire [127:0] rel_msg;
+  logic [3:0] rel_credit = 4'd0;
+
+  logic hresetn = 1'b0;
+  logic hsel = 1'b0;
+  logic [14:0] haddr = 15'd0;
+  logic [1:0] htrans = IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = 32'd0;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = 9'd0;
+  wire [8:0] scan_out;
+
+  // A single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  einbeck_brs dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .arr_valid  (arr_valid),
+    .arr_ready  (arr_ready),
+    .arr_flit   (arr_flit),
+    .rsp_valid  (rsp_valid),
+    .rsp_status (rsp_status),
+    .rel_valid  (rel_valid),
+    .rel_msg    (rel_msg),
+    .rel_credit (rel_credit),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Edge counters, read before they advance at each edge
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hcycle <= hcycle + 1;
+  end
+
+  // Verdict
+  string test_name = "";
+  int seed = 1;
+  bit failed = 1'b0;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      $display("BENCH FAIL: %s (core edge %0d, %0t ps)", reason, cycle, $time);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  initial begin
+    real limit_us;
+    limit_us = 400.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish in %0.0f us", limit_us));
+  end
+
+  // Scoreboard state
+  typedef struct {
+    logic [63:0] flit;
+    longint start;
+  } offer_t;
+
+  typedef struct {
+    logic [63:0] flit;
+    longint accepted;
+  } pending_t;
+
+  typedef struct {
+    int lane;
+    logic [63:0] flit;
+    logic [15:0] status;
+    int latency;
+    longint accepted;
+  } response_t;
+
+  barrier_model model;
+
+  offer_t offers [LANES][$];
+  logic lane_presenting [LANES] = '{default: 1'b0};
+  pending_t pending [LANES][$];
+  response_t response_log [$];
+  bit log_responses = 1'b0;
+  int in_flight [GROUPS] = '{default: 0};
+  logic [31:0] expected_release [ENGINES][BANKS][$];
+  longint expected_after [ENGINES][BANKS][$];
+
+  bit config_pending [GROUPS] = '{default: 1'b0};
+  int config_register [GROUPS] = '{default: 0};
+  group_state_t config_after [GROUPS];
+  longint config_done [GROUPS] = '{default: 0};
+  longint config_start [GROUPS] = '{default: 0};
+
+  longint accepted_count = 0;
+  longint status_count = 0;
+  longint transfer_count = 0;
+  longint release_count = 0;
+  longint window_begin = NEVER;
+  longint window_end = NEVER;
+  longint window_arrivals = 0;
+  longint window_releases = 0;
+  real window_begin_ns = 0.0;
+  real window_end_ns = 0.0;
+
+  // Release sinks
+  int credit_delay [ENGINES] = '{default: 1};
+  bit withhold [ENGINES] = '{default: 1'b0};
+  int extra_credit [ENGINES] = '{default: 0};
+  longint credit_due [ENGINES][$];
+  int credits_in_use [ENGINES] = '{default: 0};
+  int releases_seen [ENGINES] = '{default: 0};
+  logic [3:0] credit_error_expected = 4'd0;
+  logic [3:0] credit_next = 4'd0;
+
+  // Core reset tracking
+  bit monitoring = 1'b0;
+  bit core_down = 1'b1;
+  longint core_reset_drive = -1;
+  longint core_release_drive = NEVER;
+  bit sweep_wait [LANES] = '{default: 1'b0};
+  longint ready_rise [LANES] = '{default: 0};
+  longint first_accept [LANES] = '{default: 0};
+
+  function automatic int bank_of(int group);
+    return group % BANKS;
+  endfunction
+
+  function automatic bit is_bank_arrival(logic [63:0] flit);
+    return !flit_reserved(flit) && int'(flit_group(flit)) < GROUPS;
+  endfunction
+
+  function automatic string describe_flit(logic [63:0] flit);
+    return $sformatf("group %0d epoch %h port %0d tag %h%s", flit_group(flit), flit_epoch(flit), flit_port(flit),
+                     flit_tag(flit), flit_reserved(flit) ? " reserved" : "");
+  endfunction
+
+  function automatic string describe_outcome(logic [1:0] result, logic completed, logic parked);
+    string names [4] = '{"ACK", "DUPLICATE", "RETRY", "NON_MEMBER"};
+    return $sformatf("%s%s%s", names[result], completed ? " completed" : "", parked ? " parked" : "");
+  endfunction
+
+  function automatic void apply_config(int group);
+    model.group_state[group] = config_after[group];
+    config_pending[group] = 1'b0;
+  endfunction
+
+  function automatic bit status_matches(outcome_t expected, logic [15:0] status);
+    return status[1:0] == expected.result && status[2] == expected.completed && status[3] == expected.parked;
+  endfunction
+
+  function automatic void push_releases(completion_t entry, longint status_edge);
+    int bank;
+    bank = bank_of(int'(entry.group));
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (entry.mask[16 * engine +: 16] != 16'd0) begin
+        expected_release[engine][bank].push_back(release_message(entry.group, entry.epoch, entry.mask, engine));
+        expected_after[engine][bank].push_back(status_edge);
+        if (entry.second) begin
+          expected_release[engine][bank].push_back(release_message(entry.group, entry.epoch + 16'd1, entry.mask, engine));
+          expected_after[engine][bank].push_back(status_edge);
+        end
+      end
+    end
+  endfunction
+
+  // One status against the model; a configuration write in flight may land before or after it
+  function automatic void score(response_t response);
+    int group;
+    outcome_t earlier;
+    outcome_t expected;
+    group = int'(flit_group(response.flit));
+    in_flight[group]--;
+
+    if (response.status[15:4] != flit_tag(response.flit)) begin
+      fail($sformatf("lane %0d status tag %h for %s", response.lane, response.status[15:4], describe_flit(response.flit)));
+    end
+
+    // A status seen before the write was issued is applied before it
+    if (config_pending[group] && response.accepted + 1 + response.latency > config_start[group]) begin
+      if (response.accepted > config_done[group]) begin
+        apply_config(group);
+      end else begin
+        earlier = model.preview_arrival(response.flit);
+        if (!earlier.known || !status_matches(earlier, response.status)) begin
+          apply_config(group);
+        end
+      end
+    end
+
+    expected = model.apply_arrival(response.flit);
+    if (!expected.known) begin
+      fail($sformatf("bench error: arrival to a group with no known mask: %s", describe_flit(response.flit)));
+    end
+    if (!status_matches(expected, response.status)) begin
+      fail($sformatf("lane %0d %s: status %s, expected %s", response.lane, describe_flit(response.flit),
+                     describe_outcome(response.status[1:0], response.status[2], response.status[3]),
+                     describe_outcome(expected.result, expected.completed, expected.parked)));
+    end
+    if (expected.has_event) begin
+      push_releases(expected.event_entry, response.accepted + 1 + response.latency);
+    end
+
+    if (config_pending[group] && config_done[group] != NEVER && in_flight[group] == 0) begin
+      apply_config(group);
+    end
+    if (log_responses) begin
+      response_log.push_back(response);
+    end
+    status_count++;
+  endfunction
+
+  // Everything seen at the core ports at one edge
+  function automatic void observe_core();
+    longint now;
+    bit closed;
+    response_t batch [$];
+    response_t response;
+    pending_t entry;
+    logic [31:0] message;
+    logic [3:0] credit_pulse;
+    int bank;
+    int arrivals;
+    int releases;
+    now = cycle;
+    closed = core_down && now >= core_reset_drive + 3;
+    arrivals = 0;
+    releases = 0;
+
+    // Acceptances
+    for (int lane = 0; lane < LANES; lane++) begin
+      // The first edge sampling core_rst_n high is E, one after the release was driven
+      if (sweep_wait[lane]) begin
+        if (arr_ready[lane] === 1'b1) begin
+          if (now - (core_release_drive + 1) != SWEEP_OPEN) begin
+            fail($sformatf("lane %0d ready at E+%0d after core reset, expected E+%0d", lane,
+                           now - (core_release_drive + 1), SWEEP_OPEN));
+          end
+          sweep_wait[lane] = 1'b0;
+          ready_rise[lane] = now;
+        end else if (now - (core_release_drive + 1) > SWEEP_OPEN) begin
+          fail($sformatf("lane %0d still not ready at E+%0d after core reset", lane, now - (core_release_drive + 1)));
+        end
+      end
+      if (closed && arr_ready[lane] !== 1'b0) begin
+        fail($sformatf("lane %0d arr_ready is %b during core reset", lane, arr_ready[lane]));
+      end
+      if (lane_valid[lane] && arr_ready[lane] === 1'b1) begin
+        entry.flit = lane_flit[lane];
+        entry.accepted = now;
+        pending[lane].push_back(entry);
+        in_flight[flit_group(entry.flit)]++;
+        accepted_count++;
+        arrivals++;
+        if (first_accept[lane] == NEVER) begin
+          first_accept[lane] = now;
+        end
+      end
+    end
+
+    // Statuses
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rsp_valid[lane] !== 1'b0) begin
+        if (core_down && now >= core_reset_drive + 4) begin
+          fail($sformatf("lane %0d rsp_valid is %b during core reset", lane, rsp_valid[lane]));
+        end
+        if (pending[lane].size() == 0) begin
+          fail($sformatf("lane %0d status %h with no arrival outstanding", lane, rsp_status[16 * lane +: 16]));
+          return;
+        end
+        entry = pending[lane].pop_front();
+        response.lane = lane;
+        response.flit = entry.flit;
+        response.status = rsp_status[16 * lane +: 16];
+        response.latency = int'(now - 1 - entry.accepted);
+        response.accepted = entry.accepted;
+        if (response.latency < LATENCY) begin
+          fail($sformatf("lane %0d status after %0d cycles for %s", lane, response.latency, describe_flit(entry.flit)));
+        end
+        batch.push_back(response);
+      end
+    end
+    for (int first = 0; first < batch.size(); first++) begin
+      for (int second = first + 1; second < batch.size(); second++) begin
+        if (is_bank_arrival(batch[first].flit) && is_bank_arrival(batch[second].flit)
+            && bank_of(int'(flit_group(batch[first].flit))) == bank_of(int'(flit_group(batch[second].flit)))) begin
+          fail($sformatf("two statuses from bank %0d at one edge", bank_of(int'(flit_group(batch[first].flit)))));
+        end
+      end
+    end
+    foreach (batch[position]) begin
+      score(batch[position]);
+    end
+
+    // Release messages, matched in order per engine and bank
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (rel_valid[engine] !== 1'b0) begin
+        message = rel_msg[32 * engine +: 32];
+        if (closed) begin
+          fail($sformatf("engine %0d rel_valid is %b during core reset", engine, rel_valid[engine]));
+        end
+        if (credits_in_use[engine] >= RELEASE_CREDITS) begin
+          fail($sformatf("engine %0d sent a release message with no credit left", engine));
+        end
+        credits_in_use[engine]++;
+        releases_seen[engine]++;
+        release_count++;
+        releases++;
+        bank = bank_of(int'(message[31:21]));
+        if (expected_release[engine][bank].size() > 0 && expected_release[engine][bank][0] === message) begin
+          void'(expected_release[engine][bank].pop_front());
+          if (expected_after[engine][bank].pop_front() >= now) begin
+            fail($sformatf("engine %0d release of group %0d came with its status, not after it", engine, message[31:21]));
+          end
+        end else begin
+          fail($sformatf("engine %0d release group %0d epoch %0d ports %h, expected %s", engine, message[31:21],
+                         message[20:16], message[15:0], expected_release[engine][bank].size() > 0
+                         ? $sformatf("group %0d epoch %0d ports %h", expected_release[engine][bank][0][31:21],
+                                     expected_release[engine][bank][0][20:16], expected_release[engine][bank][0][15:0])
+                         : "none from that bank"));
+        end
+        credit_due[engine].push_back(now + credit_delay[engine]);
+      end
+    end
+
+    // Credit returns, one pulse per credit
+    credit_pulse = 4'd0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (!core_down) begin
+        if (extra_credit[engine] > 0) begin
+          extra_credit[engine]--;
+          credit_pulse[engine] = 1'b1;
+          if (credits_in_use[engine] == 0) begin
+            credit_error_expected[engine] = 1'b1;
+          end else begin
+            credits_in_use[engine]--;
+          end
+        end else if (!withhold[engine] && credit_due[engine].size() > 0 && credit_due[engine][0] <= now) begin
+          void'(credit_due[engine].pop_front());
+          credit_pulse[engine] = 1'b1;
+          credits_in_use[engine]--;
+        end
+      end
+    end
+    credit_next = credit_pulse;
+
+    // Rates over the measuring window
+    if (now >= window_begin && now < window_end) begin
+      window_arrivals += arrivals;
+      window_releases += releases;
+    end
+
+    // Lost statuses
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pending[lane].size() > 0 && now - pending[lane][0].accepted > STATUS_TIMEOUT) begin
+        fail($sformatf("lane %0d no status %0d cycles after accepting %s", lane, now - pending[lane][0].accepted,
+                       describe_flit(pending[lane][0].flit)));
+      end
+    end
+  endfunction
+
+  // Outputs are sampled at the rising edge and inputs change at the falling edge, because Verilator
+  // lets a non-blocking assignment from a bench process reach a flop at the same edge.
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (monitoring) begin
+        observe_core();
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      rel_credit = credit_next;
+    end
+  end
+
+  // Lane drivers: valid stays up until ready, the flit bus carries noise while idle. A fickle sender
+  // may withdraw or change its flit while arr_ready is low, which the lane must ignore.
+  int fickle_percent = 0;
+
+  task automatic lane_driver(int lane);
+    offer_t current;
+    forever begin
+      @(posedge core_clk);
+      if (lane_presenting[lane] && lane_valid[lane] && arr_ready[lane] === 1'b1) begin
+        lane_presenting[lane] = 1'b0;
+      end
+      if (!lane_presenting[lane] && offers[lane].size() > 0 && offers[lane][0].start <= cycle + 1) begin
+        current = offers[lane].pop_front();
+        lane_presenting[lane] = 1'b1;
+      end
+      @(negedge core_clk);
+      if (lane_presenting[lane] && arr_ready[lane] === 1'b0 && $urandom_range(99, 0) < fickle_percent) begin
+        lane_valid[lane] = 1'($urandom);
+        lane_flit[lane] = {$urandom, $urandom};
+      end else if (lane_presenting[lane]) begin
+        lane_valid[lane] = 1'b1;
+        lane_flit[lane] = current.flit;
+      end else begin
+        lane_valid[lane] = 1'b0;
+        lane_flit[lane] = {$urandom, $urandom};
+      end
+    end
+  endtask
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fork
+        automatic int own_lane = lane;
+        lane_driver(own_lane);
+      join_none
+    end
+  end
+
+  // Offers a flit with a fresh tag, from edge start on
+  function automatic void offer(int lane, logic [63:0] flit, longint start = 0);
+    offer_t entry;
+    entry.flit = flit;
+    entry.flit[63:52] = 12'($urandom);
+    entry.start = start;
+    offers[lane].push_back(entry);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until(longint edge_number);
+    while (cycle < edge_number) @(posedge core_clk);
+  endtask
+
+  function automatic bit lanes_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (offers[lane].size() > 0 || lane_presenting[lane] || pending[lane].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int releases_outstanding();
+    int count;
+    count = 0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        count += expected_release[engine][bank].size();
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit credits_home();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (credits_in_use[engine] != 0 || extra_credit[engine] != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits until every offer has its status, every release has come and every credit is back
+  task automatic drain(int limit = 6000);
+    int waited;
+    waited = 0;
+    while (!(lanes_quiet() && releases_outstanding() == 0 && credits_home())) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("drain: after %0d cycles %0d offers, %0d statuses and %0d releases outstanding, credits %0d %0d %0d %0d",
+                       limit, offers[0].size() + offers[1].size() + offers[2].size() + offers[3].size(),
+                       pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size(),
+                       releases_outstanding(), credits_in_use[0], credits_in_use[1], credits_in_use[2], credits_in_use[3]));
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Core reset
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    core_reset_drive = cycle;
+    core_down = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    core_release_drive = cycle;
+    core_down = 1'b0;
+    model.clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending[lane].delete();
+      sweep_wait[lane] = 1'b1;
+      ready_rise[lane] = NEVER;
+      first_accept[lane] = NEVER;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      in_flight[group] = 0;
+      if (config_pending[group] && config_register[group] == MASK_HI) begin
+        model.group_state[group].mask_known = 1'b0;
+      end
+      config_pending[group] = 1'b0;
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        expected_release[engine][bank].delete();
+        expected_after[engine][bank].delete();
+      end
+      credit_due[engine].delete();
+      credits_in_use[engine] = 0;
+      extra_credit[engine] = 0;
+    end
+    credit_error_expected = 4'd0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  function automatic bit lanes_open();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sweep_wait[lane]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A core access is served from the third hclk edge after arr_ready rises. The lanes are seen open
+  // one core cycle after the rise, and an hclk edge may fall in that cycle; the caller's next transfer
+  // drives its address at the falling edge after this returns.
+  real last_hclk_rise = 0.0;
+
+  always @(posedge hclk) begin
+    last_hclk_rise = $realtime;
+  end
+
+  task automatic wait_core_ready();
+    int passed;
+    while (!lanes_open()) @(posedge core_clk);
+    passed = last_hclk_rise > $realtime - core_period_ns ? 1 : 0;
+    repeat (2 - passed) @(posedge hclk);
+  endtask
+
+  // AHB-Lite master
+  typedef struct {
+    logic write;
+    logic [1:0] trans;
+    logic [14:0] addr;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic error;
+    logic aborted;
+    longint done;
+    longint taken;
+    int waits;
+  } ahb_transfer_t;
+
+  function automatic ahb_transfer_t ahb_item(logic write, logic [14:0] addr, logic [31:0] wdata = 32'd0,
+                                             logic [2:0] size = 3'd2, logic [1:0] trans = NONSEQ);
+    ahb_transfer_t item;
+    item.write = write;
+    item.trans = trans;
+    item.addr = addr;
+    item.size = size;
+    item.wdata = wdata;
+    item.rdata = 32'd0;
+    item.error = 1'b0;
+    item.aborted = 1'b0;
+    item.done = NEVER;
+    item.taken = NEVER;
+    item.waits = 0;
+    return item;
+  endfunction
+
+  // Each address phase overlaps the data phase before it. The bus is driven at falling edges, the
+  // first one at once when the caller is already at one. A fabric reset ends the list and leaves the
+  // bus to whoever drives the reset.
+  task automatic ahb_execute(input ahb_transfer_t requests [$], output ahb_transfer_t results [$],
+                             input bit at_falling_edge = 1'b0);
+    int waited;
+    results = requests;
+    for (int item = 0; item <= results.size(); item++) begin
+      if (item > 0 || !at_falling_edge) begin
+        @(negedge hclk);
+      end
+      if (item < results.size()) begin
+        hsel = 1'b1;
+        htrans = results[item].trans;
+        haddr = results[item].addr;
+        hwrite = results[item].write;
+        hsize = results[item].size;
+      end else begin
+        hsel = 1'b0;
+        htrans = IDLE;
+        haddr = 15'($urandom);
+        hwrite = 1'($urandom);
+        hsize = 3'($urandom);
+      end
+      if (item > 0) begin
+        hwdata = results[item - 1].write ? results[item - 1].wdata : $urandom;
+      end
+      waited = 0;
+      do begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          for (int rest = (item > 0 ? item - 1 : 0); rest < results.size(); rest++) begin
+            results[rest].aborted = 1'b1;
+          end
+          return;
+        end
+        waited++;
+        if (waited > AHB_TIMEOUT) begin
+          fail($sformatf("AHB transfer to %h got no response in %0d hclk cycles", item > 0 ? results[item - 1].addr
+                         : results[item].addr, AHB_TIMEOUT));
+        end
+      end while (hreadyout !== 1'b1);
+      if (item > 0) begin
+        transfer_count++;
+        results[item - 1].rdata = hrdata;
+        results[item - 1].error = hresp;
+        results[item - 1].done = cycle;
+        results[item - 1].waits = waited - 1;
+        check_wait_states(results[item - 1]);
+      end
+      if (item < results.size()) begin
+        results[item].taken = hcycle;
+      end
+    end
+  endtask
+
+  // A taken transfer waits at least one cycle, and an OKAY one at most 20, or 36 when it is the
+  // first after a fabric reset
+  function automatic void check_wait_states(ahb_transfer_t transfer);
+    int limit;
+    if (!transfer.trans[1]) begin
+      return;
+    end
+    limit = transfer.taken - fabric_release < 4 ? 36 : 20;
+    if (transfer.waits == 0) begin
+      fail($sformatf("AHB transfer to %h ended without a wait state", transfer.addr));
+    end
+    if (!transfer.error && transfer.waits > limit) begin
+      fail($sformatf("AHB transfer to %h took %0d wait states, more than %0d", transfer.addr, transfer.waits, limit));
+    end
+  endfunction
+
+  task automatic ahb_single(inout ahb_transfer_t transfer, input bit at_falling_edge = 1'b0);
+    ahb_transfer_t requests [$];
+    ahb_transfer_t results [$];
+    requests.push_back(transfer);
+    ahb_execute(requests, results, at_falling_edge);
+    transfer = results[0];
+  endtask
+
+  // AHB-Lite response rules
+  bit ahb_monitoring = 1'b0;
+  bit ahb_reset_before = 1'b1;
+  bit ahb_data_phase = 1'b0;
+  bit ahb_error_first = 1'b0;
+  longint fabric_release = -100;
+
+  function automatic void observe_ahb();
+    if (ahb_reset_before) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0) begin
+        fail($sformatf("AHB slave gives hreadyout %b hresp %b hrdata %h in fabric reset", hreadyout, hresp, hrdata));
+      end
+      ahb_error_first = 1'b0;
+      if (hresetn) begin
+        fabric_release = hcycle;
+      end
+    end else begin
+      if (ahb_error_first) begin
+        if (hresp !== 1'b1 || hreadyout !== 1'b1) begin
+          fail("AHB ERROR response is not two cycles long");
+        end
+      end else if (hresp === 1'b1 && hreadyout === 1'b1) begin
+        fail("AHB ERROR response without its first cycle");
+      end
+      if (!ahb_data_phase && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+        fail($sformatf("AHB slave gives hreadyout %b hresp %b outside a data phase", hreadyout, hresp));
+      end
+      ahb_error_first = hresp === 1'b1 && hreadyout === 1'b0;
+    end
+    if (hreadyout === 1'b1) begin
+      ahb_data_phase = hsel && htrans[1] && hresetn;
+    end
+    if (!hresetn) begin
+      ahb_data_phase = 1'b0;
+    end
+    ahb_reset_before = !hresetn;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge hclk);
+      if (ahb_monitoring) begin
+        observe_ahb();
+      end
+    end
+  end
+
+  // Register access
+  function automatic logic [14:0] register_address(int group, int register_number);
+    return {group[10:0], register_number[1:0], 2'b00};
+  endfunction
+
+  // Starts tracking a write that takes a bank turn, so that statuses may fall either side of it
+  function automatic void config_issue(int group, int register_number, logic [31:0] data);
+    if (register_number == MASK_HI || register_number == STATE) begin
+      if (config_pending[group]) begin
+        fail($sformatf("bench error: two configuration writes to group %0d in flight", group));
+      end
+      config_after[group] = model.written(group, register_number, data);
+      config_register[group] = register_number;
+      config_start[group] = cycle;
+      config_done[group] = NEVER;
+      config_pending[group] = 1'b1;
+    end
+  endfunction
+
+  function automatic void config_finish(int group, int register_number, logic [31:0] data, ahb_transfer_t transfer);
+    if (register_number == MASK_LO && !transfer.error && !transfer.aborted) begin
+      model.stage_low(data);
+    end
+    if ((register_number == MASK_HI || register_number == STATE) && config_pending[group]) begin
+      if (transfer.error || transfer.aborted) begin
+        config_pending[group] = 1'b0;
+      end else begin
+        config_done[group] = transfer.done;
+        if (in_flight[group] == 0) begin
+          apply_config(group);
+        end
+      end
+    end
+  endfunction
+
+  task automatic config_write(int group, int register_number, logic [31:0] data, bit expect_error = 1'b0);
+    ahb_transfer_t transfer;
+    transfer = ahb_item(1'b1, register_address(group, register_number), data);
+    config_issue(group, register_number, data);
+    ahb_single(transfer);
+    if (transfer.aborted) begin
+      fail("bench error: a fabric reset cut a plain configuration write");
+    end
+    if (transfer.error != expect_error) begin
+      fail($sformatf("AHB write of %h to group %0d register_number %0d: %s, expected %s", data, group, register_number,
+                     transfer.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    end
+    config_finish(group, register_number, data, transfer);
+  endtask
+
+  task automatic config_read(int group, int register_number, output logic [31:0] data, input bit expect_error = 1'b0);
+    ahb_transfer_t transfer;
+    transfer = ahb_item(1'b0, register_address(group, register_number));
+    ahb_single(transfer);
+    if (transfer.aborted) begin
+      fail("bench error: a fabric reset cut a plain register_number read");
+    end
+    if (transfer.error != expect_error) begin
+      fail($sformatf("AHB read of group %0d register_number %0d: %s, expected %s", group, register_number,
+                     transfer.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    end
+    data = transfer.rdata;
+  endtask
+
+  task automatic expect_bad_access(ahb_transfer_t transfer, string what);
+    ahb_single(transfer);
+    if (!transfer.error) begin
+      fail($sformatf("%s was not answered ERROR", what));
+    end
+    if (transfer.waits != 2) begin
+      fail($sformatf("%s: ERROR after %0d wait states, expected one", what, transfer.waits - 1));
+    end
+  endtask
+
+  task automatic check_register(int group, int register_number);
+    logic [31:0] data;
+    config_read(group, register_number, data);
+    if (model.read_known(group, register_number) && data !== model.read_register(group, register_number)) begin
+      fail($sformatf("group %0d register_number %0d reads %h, expected %h", group, register_number, data,
+                     model.read_register(group, register_number)));
+    end
+  endtask
+
+  task automatic check_group(int group);
+    check_register(group, STATE);
+    check_register(group, MASK_LO);
+    check_register(group, MASK_HI);
+  endtask
+
+  function automatic logic [31:0] expected_status();
+    logic [31:0] word;
+    word = 32'd0;
+    word[3:0] = credit_error_expected;
+    word[11:8] = 4'(BANKS);
+    return word;
+  endfunction
+
+  task automatic check_status();
+    logic [31:0] data;
+    config_read(0, STATUS, data);
+    if (data !== expected_status()) begin
+      fail($sformatf("STATUS reads %h, expected %h", data, expected_status()));
+    end
+  endtask
+
+  task automatic clear_status(logic [31:0] data);
+    config_write(0, STATUS, data);
+    credit_error_expected = credit_error_expected & ~data[3:0];
+  endtask
+
+  task automatic configure_group(int group, logic [63:0] mask);
+    config_write(group, MASK_LO, mask[31:0]);
+    config_write(group, MASK_HI, mask[63:32]);
+  endtask
+
+  task automatic set_state(int group, int epoch, bit enabled, logic [1:0] flags = 2'b00);
+    config_write(group, STATE, {13'd0, flags, enabled, epoch[15:0]});
+  endtask
+
+  // Group masks and flits
+  function automatic int member_port(int group, int engine);
+    return 16 * engine + ((group * 5 + engine * 3 + group / 16) % 16);
+  endfunction
+
+  function automatic logic [63:0] spread_mask(int group);
+    logic [63:0] mask;
+    mask = 64'd0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      mask[member_port(group, engine)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] random_mask(int members);
+    logic [63:0] mask;
+    mask = 64'd0;
+    while ($countones(mask) < members) begin
+      mask[$urandom_range(63, 0)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic int random_member(logic [63:0] mask);
+    int port;
+    do begin
+      port = $urandom_range(63, 0);
+    end while (!mask[port]);
+    return port;
+  endfunction
+
+  function automatic logic [63:0] with_reserved_bit(logic [63:0] flit, int choice);
+    logic [63:0] result;
+    result = flit;
+    if (choice < 5) begin
+      result[11 + choice] = 1'b1;
+    end else begin
+      result[38 + (choice - 5)] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // A random arrival for a configured group, steered by the model's slots so that epochs complete
+  function automatic logic [63:0] random_flit(int group);
+    group_state_t state;
+    logic [63:0] missing;
+    int roll;
+    int port;
+    int epoch;
+    state = model.group_state[group];
+    missing = state.mask & ~state.current_slot;
+    roll = $urandom_range(99, 0);
+    epoch = int'(state.epoch);
+    port = random_member(state.mask);
+    if (roll < 62) begin
+      if (missing != 64'd0) begin
+        port = random_member(missing);
+      end
+    end else if (roll < 72) begin
+      epoch = epoch;
+    end else if (roll < 82) begin
+      epoch = epoch + 1;
+    end else if (roll < 87) begin
+      epoch = epoch - 1 - $urandom_range(3, 0);
+    end else if (roll < 91) begin
+      epoch = epoch + 2 + $urandom_range(5, 0);
+    end else if (roll < 93) begin
+      epoch = epoch + (roll == 92 ? 32'h7fff : 32'h8000);
+    end else if (roll < 97) begin
+      if (state.mask != '1) begin
+        do begin
+          port = $urandom_range(63, 0);
+        end while (state.mask[port]);
+      end
+    end else begin
+      return with_reserved_bit(make_flit(group, epoch, port, 0), $urandom_range(18, 0));
+    end
+    return make_flit(group, epoch, port, 0);
+  endfunction
+
+  // Rotating workload: at step t lane l targets group (4t + l) mod stream_groups, so consecutive groups
+  // visit consecutive banks. Each group starts its member order at its own offset, which spreads the
+  // completions to about one per cycle.
+  int stream_groups = 32;
+  int stream_position [GROUPS] = '{default: 0};
+
+  function automatic logic [63:0] stream_flit(int group);
+    int position;
+    position = stream_position[group];
+    stream_position[group] = position + 1;
+    return make_flit(group, position / 4, member_port(group, position % 4), 0);
+  endfunction
+
+  task automatic stream_configure(int groups);
+    stream_groups = groups;
+    for (int group = 0; group < groups; group++) begin
+      configure_group(group, spread_mask(group));
+    end
+  endtask
+
+  task automatic stream_prefill();
+    for (int group = 0; group < stream_groups; group++) begin
+      stream_position[group] = 0;
+    end
+    for (int group = 0; group < stream_groups; group++) begin
+      for (int member = 0; member < group % LANES; member++) begin
+        offer(group % LANES, stream_flit(group));
+      end
+    end
+    drain();
+  endtask
+
+  function automatic void stream_offer(longint start, int steps);
+    int group;
+    for (int step = 0; step < steps; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        group = (4 * step + lane) % stream_groups;
+        offer(lane, stream_flit(group), start + step);
+      end
+    end
+  endfunction
+
+  task automatic measure(longint first, longint last, output real arrivals, output real releases);
+    window_arrivals = 0;
+    window_releases = 0;
+    window_begin = first;
+    window_end = last;
+    wait_until(first);
+    window_begin_ns = $realtime;
+    wait_until(last);
+    window_end_ns = $realtime;
+    wait_until(last + 1);
+    arrivals = real'(window_arrivals) / real'(last - first);
+    releases = real'(window_releases) / real'(last - first);
+    window_begin = NEVER;
+    window_end = NEVER;
+  endtask
+
+  function automatic bit full_rate(real rate);
+    return rate >= 0.995 * real'(BANKS) / 2.0;
+  endfunction
+
+  // Keeps a lane busy with arrivals to one group, cycling over the given ports
+  bit flood_on [LANES] = '{default: 1'b0};
+
+  task automatic flood(int lane, int group, logic [63:0] ports, int epoch);
+    int list [$];
+    int next;
+    for (int port = 0; port < 64; port++) begin
+      if (ports[port]) begin
+        list.push_back(port);
+      end
+    end
+    next = 0;
+    while (flood_on[lane]) begin
+      if (offers[lane].size() < 2) begin
+        offer(lane, make_flit(group, epoch, list[next % list.size()], 0));
+        next++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Random arrivals from every lane to a set of configured groups
+  bit background_on = 1'b0;
+  int background_groups [$];
+
+  task automatic background(int lane, int percent);
+    while (background_on) begin
+      if (offers[lane].size() == 0 && !lane_presenting[lane] && $urandom_range(99, 0) < percent) begin
+        offer(lane, random_flit(background_groups[$urandom_range(background_groups.size() - 1, 0)]));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic background_start(int percent);
+    background_on = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fork
+        automatic int own_lane = lane;
+        background(own_lane, percent);
+      join_none
+    end
+  endtask
+
+  task automatic background_stop();
+    background_on = 1'b0;
+    wait_cycles(2);
+    drain();
+  endtask
+
+  function automatic void expect_logged(logic [11:0] tag, logic [1:0] result, string what);
+    foreach (response_log[position]) begin
+      if (flit_tag(response_log[position].flit) == tag) begin
+        if (response_log[position].status[1:0] != result) begin
+          fail($sformatf("%s: status %s, the rule gives %s", what,
+                         describe_outcome(response_log[position].status[1:0], 1'b0, 1'b0),
+                         describe_outcome(result, 1'b0, 1'b0)));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: no status logged", what));
+  endfunction
+
+  // Last tag given on a lane
+  function automatic logic [11:0] last_tag(int lane);
+    return flit_tag(offers[lane][offers[lane].size() - 1].flit);
+  endfunction
+
+  // Runs
+
+  // Status latency to every bank, one arrival at a time, then pairs that show which groups share a bank
+  task automatic run_latency();
+    int groups [$];
+    int group;
+    int minimum;
+    int maximum;
+    longint start;
+    int first;
+    int second;
+    int partner_offsets [$];
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      groups.push_back(bank);
+      groups.push_back(bank + BANKS * 255);
+      groups.push_back(bank + BANKS * (1 + bank * 37 % 250));
+    end
+    foreach (groups[position]) begin
+      configure_group(groups[position], spread_mask(groups[position]));
+    end
+
+    log_responses = 1'b1;
+    response_log.delete();
+    start = cycle + 8;
+    foreach (groups[position]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        offer(lane, make_flit(groups[position], 0, member_port(groups[position], (lane + position) % ENGINES), 0), start);
+        start += 10;
+      end
+    end
+    drain();
+
+    minimum = 1000;
+    maximum = 0;
+    foreach (response_log[position]) begin
+      minimum = response_log[position].latency < minimum ? response_log[position].latency : minimum;
+      maximum = response_log[position].latency > maximum ? response_log[position].latency : maximum;
+    end
+    if (response_log.size() != groups.size() * LANES) begin
+      fail($sformatf("latency: %0d statuses for %0d arrivals", response_log.size(), groups.size() * LANES));
+    end
+    $display("latency: %0d arrivals over %0d banks and %0d lanes", response_log.size(), BANKS, LANES);
+    $display("FIGURE status_latency_max_cycles %0d", maximum);
+    $display("FIGURE status_latency_min_cycles %0d", minimum);
+    if (minimum != LATENCY || maximum != LATENCY) begin
+      fail($sformatf("status latency %0d to %0d cycles, the pipeline gives %0d", minimum, maximum, LATENCY));
+    end
+
+    // Pairs in one cycle: the same bank takes the second one two cycles later
+    for (int offset = 1; offset <= BANKS; offset++) begin
+      partner_offsets.push_back(offset);
+    end
+    partner_offsets.push_back(2 * BANKS);
+    partner_offsets.push_back(5 * BANKS + 3);
+    partner_offsets.push_back(100 * BANKS);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (partner_offsets[position]) begin
+        response_log.delete();
+        group = bank + BANKS * 40;
+        start = cycle + 4;
+        offer(0, make_flit(group, 16'hffff, 0, 0), start);
+        offer(1, make_flit(group + partner_offsets[position], 16'hffff, 1, 0), start);
+        drain(200);
+        first = response_log[0].latency;
+        second = response_log[1].latency;
+        if (bank_of(group) == bank_of(group + partner_offsets[position])) begin
+          if (!((first == LATENCY && second == LATENCY + 2) || (first == LATENCY + 2 && second == LATENCY))) begin
+            fail($sformatf("groups %0d and %0d share a bank but took %0d and %0d cycles", group,
+                           group + partner_offsets[position], first, second));
+          end
+        end else if (first != LATENCY || second != LATENCY) begin
+          fail($sformatf("groups %0d and %0d are in different banks but took %0d and %0d cycles", group,
+                         group + partner_offsets[position], first, second));
+        end
+      end
+    end
+    log_responses = 1'b0;
+  endtask
+
+  // Sustained workload at four arrivals and four releases per cycle
+  task automatic run_workload();
+    logic [31:0] data;
+    longint start;
+    real arrivals;
+    real releases;
+
+    config_read(0, STATUS, data);
+    $display("FIGURE banks %0d", data[11:8]);
+
+    stream_configure(32);
+    stream_prefill();
+    start = cycle + 10;
+    stream_offer(start, 1300);
+    measure(start + 200, start + 1200, arrivals, releases);
+    $display("FIGURE arrivals_per_cycle %0.3f", arrivals);
+    $display("FIGURE releases_per_cycle %0.3f", releases);
+    $display("FIGURE workload_window_begin_ns %0.1f", window_begin_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
+    drain();
+    if (!full_rate(arrivals) || !full_rate(releases)) begin
+      fail($sformatf("workload: %0.3f arrivals and %0.3f releases per cycle, below %0.2f", arrivals, releases,
+                     0.995 * real'(BANKS) / 2.0));
+    end
+  endtask
+
+  // Lane l sends its k-th arrival to bank k + l, so every bank sees four requests in four cycles and then none
+  task automatic run_stepping();
+    int groups;
+    int group;
+    int visit;
+    longint start;
+    real arrivals;
+    real releases;
+
+    groups = 2 * BANKS;
+    for (group = 0; group < groups; group++) begin
+      configure_group(group, spread_mask(group));
+    end
+
+    // A credit sampled four edges after its message is the slowest return that keeps full rate
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      credit_delay[engine] = 3;
+    end
+    start = cycle + 10;
+    for (int step = 0; step < 1300; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        group = (step + lane) % groups;
+        visit = (step + lane) / groups - (group < lane ? 1 : 0);
+        offer(lane, make_flit(group, visit, member_port(group, lane), 0), start + step);
+      end
+    end
+    measure(start + 300, start + 1100, arrivals, releases);
+    $display("stepping: %0.3f arrivals and %0.3f releases per cycle", arrivals, releases);
+    drain();
+    if (!full_rate(arrivals) || !full_rate(releases)) begin
+      fail($sformatf("stepping: %0.3f arrivals and %0.3f releases per cycle, below %0.2f", arrivals, releases,
+                     0.995 * real'(BANKS) / 2.0));
+    end
+    for (group = 0; group < groups; group++) begin
+      check_register(group, STATE);
+    end
+  endtask
+
+  // Scripted arrivals to one bank at fixed spacing; the latency check proves the spacing held at the bank
+  typedef struct {
+    int group;
+    int epoch;
+    int port;
+  } scripted_t;
+
+  task automatic play(scripted_t script [$], int gap, int lane_step = 1, bit exact = 1'b1);
+    longint start;
+    start = cycle + 6;
+    log_responses = 1'b1;
+    response_log.delete();
+    foreach (script[position]) begin
+      offer((position * lane_step) % LANES, make_flit(script[position].group, script[position].epoch,
+                                                      script[position].port, 0), start + position * gap);
+    end
+    drain();
+    if (exact) begin
+      foreach (response_log[position]) begin
+        if (response_log[position].latency != LATENCY) begin
+          fail($sformatf("hazard script at gap %0d: arrival %0d took %0d cycles, so the spacing did not hold", gap,
+                         position, response_log[position].latency));
+        end
+      end
+    end
+    log_responses = 1'b0;
+  endtask
+
+  task automatic run_hazard();
+    scripted_t script [$];
+    int group;
+    int neighbour;
+    int base;
+    int ports [4];
+    int event_time [$];
+    int event_group [$];
+    int busy_until [LANES];
+    int lane;
+    longint start;
+    logic [63:0] flit;
+    int gap;
+    int first_bank;
+
+    // Same group at gaps of 2, 3 and 4 cycles in every bank, across the epoch wrap
+    foreach (ports[engine]) begin
+      ports[engine] = 0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      gap = 2 + bank % 3;
+      group = bank + BANKS * 10;
+      neighbour = group + BANKS;
+      configure_group(group, spread_mask(group));
+      configure_group(neighbour, spread_mask(neighbour));
+      base = 16'hfffe;
+      set_state(group, base, 1'b1);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        ports[engine] = member_port(group, engine);
+      end
+      script.delete();
+      script.push_back('{group, base, ports[0]});
+      script.push_back('{group, base, ports[0]});
+      script.push_back('{group, base + 1, ports[1]});
+      script.push_back('{group, base + 1, ports[1]});
+      script.push_back('{group, base, ports[1]});
+      script.push_back('{group, base, ports[2]});
+      script.push_back('{group, base, ports[3]});
+      script.push_back('{group, base + 1, ports[0]});
+      script.push_back('{group, base, ports[0]});
+      script.push_back('{group, base + 3, ports[0]});
+      script.push_back('{group, base + 2, ports[2]});
+      script.push_back('{group, base + 1, ports[2]});
+      script.push_back('{group, base + 1, ports[3]});
+      script.push_back('{group, base + 2, ports[0]});
+      script.push_back('{group, base + 2, ports[1]});
+      script.push_back('{group, base + 3, ports[0]});
+      script.push_back('{group, base + 3, ports[1]});
+      script.push_back('{group, base + 3, ports[2]});
+      script.push_back('{group, base + 3, ports[3]});
+      script.push_back('{group, base + 2, ports[3]});
+      script.push_back('{group, base + 4, ports[0]});
+      script.push_back('{group, base + 3, ports[0]});
+      script.push_back('{group, base + 4, ports[0]});
+      script.push_back('{group, base + 4, ports[1]});
+      play(script, gap);
+      check_register(group, STATE);
+
+      // Two indices of one bank interleaved: forwarding must not cross between them
+      script.delete();
+      for (int round = 0; round < 3; round++) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          script.push_back('{group, base + 4 + round, member_port(group, engine)});
+          script.push_back('{neighbour, round, member_port(neighbour, (engine + 1) % ENGINES)});
+        end
+      end
+      play(script, gap, 3);
+      check_register(group, STATE);
+      check_register(neighbour, STATE);
+    end
+
+    // One port's two arrivals reordered across lanes: the parked slot is full when the current one completes
+    group = 5 + BANKS * 30;
+    configure_group(group, (64'd1 << 7) | (64'd1 << 45));
+    script.delete();
+    script.push_back('{group, 0, 7});
+    script.push_back('{group, 1, 7});
+    script.push_back('{group, 1, 45});
+    script.push_back('{group, 0, 45});
+    script.push_back('{group, 2, 7});
+    script.push_back('{group, 1, 7});
+    script.push_back('{group, 2, 45});
+    script.push_back('{group, 3, 45});
+    script.push_back('{group, 3, 7});
+    script.push_back('{group, 4, 7});
+    play(script, 2);
+    check_register(group, STATE);
+    for (int gap = 3; gap <= 4; gap++) begin
+      set_state(group, 16'hfffe, 1'b1);
+      script.delete();
+      script.push_back('{group, 16'hfffe, 45});
+      script.push_back('{group, 16'hffff, 45});
+      script.push_back('{group, 16'hffff, 7});
+      script.push_back('{group, 16'hfffe, 7});
+      script.push_back('{group, 0, 7});
+      script.push_back('{group, 0, 45});
+      play(script, gap);
+      check_register(group, STATE);
+    end
+
+    // Both reordered arrivals in one cycle on two lanes: either order is allowed
+    set_state(group, 0, 1'b1);
+    start = cycle + 6;
+    offer(0, make_flit(group, 0, 7, 0), start);
+    offer(1, make_flit(group, 1, 7, 0), start + 2);
+    offer(2, make_flit(group, 1, 45, 0), start + 4);
+    offer(3, make_flit(group, 0, 45, 0), start + 4);
+    offer(0, make_flit(group, 2, 7, 0), start + 5);
+    drain();
+    check_register(group, STATE);
+
+    // Random spacing of 2 to 6 cycles over two indices per bank, four banks at a time so that
+    // every arrival finds a free lane at its edge
+    background_groups.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 20; index < 22; index++) begin
+        group = bank + BANKS * index;
+        configure_group(group, random_mask($urandom_range(5, 2)));
+        background_groups.push_back(group);
+      end
+    end
+    for (int round = 0; round < 12; round++) begin
+      start = cycle + 6;
+      first_bank = (round % 2) * 4;
+      foreach (busy_until[position]) begin
+        busy_until[position] = 0;
+      end
+      event_time.delete();
+      event_group.delete();
+      for (int bank = first_bank; bank < first_bank + 4 && bank < BANKS; bank++) begin
+        int time_point;
+        time_point = bank % 2;
+        for (int count = 0; count < 40; count++) begin
+          int roll;
+          roll = $urandom_range(9, 0);
+          time_point += roll < 4 ? 2 : (roll < 7 ? 3 : (roll < 9 ? 4 : $urandom_range(6, 5)));
+          event_time.push_back(time_point);
+          event_group.push_back(background_groups[2 * bank + $urandom_range(1, 0)]);
+        end
+      end
+
+      // Offers go out in time order, each on a lane that is free at its edge
+      for (int time_point = 0; time_point < 400; time_point++) begin
+        foreach (event_time[position]) begin
+          if (event_time[position] == time_point) begin
+            do begin
+              lane = $urandom_range(LANES - 1, 0);
+            end while (busy_until[lane] > time_point);
+            busy_until[lane] = time_point + 1;
+            offer(lane, random_flit(event_group[position]), start + time_point);
+          end
+        end
+      end
+      drain();
+    end
+    foreach (background_groups[position]) begin
+      check_register(background_groups[position], STATE);
+    end
+  endtask
+
+  // Register map, ERROR cases, enabling under traffic and a live mask rewrite
+  task automatic run_config();
+    ahb_transfer_t requests [$];
+    ahb_transfer_t results [$];
+    ahb_transfer_t transfer;
+    logic [31:0] data;
+    int group;
+    int other;
+    logic [63:0] old_mask;
+    logic [63:0] new_mask;
+    longint start;
+
+    // Plain commit and read-back
+    check_status();
+    group = 2 + BANKS * 17;
+    configure_group(group, 64'h8000_0001_0f0f_1234);
+    check_group(group);
+    set_state(group, 16'habcd, 1'b1, 2'b11);
+    check_register(group, STATE);
+    config_write(group, STATE, 32'hfff8_1234);
+    check_register(group, STATE);
+    set_state(group, 5, 1'b1);
+    check_group(group);
+
+    // Back-to-back transfers, with IDLE and BUSY between them
+    other = 7 + BANKS * 200;
+    requests.delete();
+    requests.push_back(ahb_item(1'b1, register_address(other, MASK_LO), 32'h1357_9bdf));
+    requests.push_back(ahb_item(1'b1, register_address(other, MASK_HI), 32'h2468_ace0));
+    requests.push_back(ahb_item(1'b0, register_address(other, MASK_LO)));
+    requests.push_back(ahb_item(1'b0, register_address(other, 0), 32'd0, 3'd2, IDLE));
+    requests.push_back(ahb_item(1'b0, register_address(other, MASK_HI)));
+    requests.push_back(ahb_item(1'b0, register_address(other, STATE), 32'd0, 3'd2, BUSY));
+    requests.push_back(ahb_item(1'b0, register_address(other, STATE)));
+    requests.push_back(ahb_item(1'b1, register_address(other, STATE), 32'h0001_0042));
+    requests.push_back(ahb_item(1'b0, register_address(other, STATE)));
+    ahb_execute(requests, results);
+    foreach (results[position]) begin
+      if (results[position].error || results[position].aborted) begin
+        fail($sformatf("back-to-back transfer %0d did not end OKAY", position));
+      end
+    end
+    if (results[2].rdata !== 32'h1357_9bdf || results[4].rdata !== 32'h2468_ace0 || results[6].rdata !== 32'h0001_0000
+        || results[8].rdata !== 32'h0001_0042) begin
+      fail($sformatf("back-to-back read-back %h %h %h %h", results[2].rdata, results[4].rdata, results[6].rdata,
+                     results[8].rdata));
+    end
+    model.stage_low(32'h1357_9bdf);
+    model.group_state[other] = model.written(other, MASK_HI, 32'h2468_ace0);
+    model.group_state[other] = model.written(other, STATE, 32'h0001_0042);
+    check_group(other);
+
+    // ERROR responses change nothing
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_bad_access(ahb_item(1'b1, register_address(group, STATE), 32'h0000_7777, 3'(size)),
+                          $sformatf("write with hsize %0d", size));
+        expect_bad_access(ahb_item(1'b0, register_address(group, MASK_HI), 32'd0, 3'(size)),
+                          $sformatf("read with hsize %0d", size));
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_bad_access(ahb_item(1'b1, register_address(group, STATE) | 15'(offset), 32'h0000_6666),
+                        $sformatf("write to STATE at offset %0d", offset));
+      expect_bad_access(ahb_item(1'b1, register_address(group, MASK_LO) | 15'(offset), 32'h0000_5555),
+                        $sformatf("write to MASK_LO at offset %0d", offset));
+      expect_bad_access(ahb_item(1'b0, register_address(0, STATUS) | 15'(offset)),
+                        $sformatf("read of STATUS at offset %0d", offset));
+    end
+    expect_bad_access(ahb_item(1'b1, register_address(0, STATUS), 32'h0000_000f, 3'd1), "STATUS write with hsize 1");
+    if (GROUPS < 2048) begin
+      expect_bad_access(ahb_item(1'b1, register_address(GROUPS, STATE), 32'h0001_0000),
+                        $sformatf("write to group %0d", GROUPS));
+    end else begin
+      $display("config: at %0d banks every group number is in range", BANKS);
+    end
+
+    // MASK_HI alone commits the last MASK_LO that ended OKAY
+    other = 1 + BANKS * 201;
+    config_write(other, MASK_HI, 32'h0bad_cafe);
+    check_group(other);
+
+    // An ERROR followed at once by a good transfer
+    requests.delete();
+    requests.push_back(ahb_item(1'b1, register_address(group, STATE) | 15'd2, 32'h0000_1111));
+    requests.push_back(ahb_item(1'b0, register_address(group, STATE)));
+    requests.push_back(ahb_item(1'b1, register_address(group, STATE), 32'h0000_2222, 3'd0));
+    requests.push_back(ahb_item(1'b0, register_address(group, MASK_LO)));
+    ahb_execute(requests, results);
+    if (!results[0].error || results[1].error || !results[2].error || results[3].error) begin
+      fail("an ERROR and a good transfer back to back were answered wrongly");
+    end
+    if (results[1].rdata !== model.read_register(group, STATE) || results[3].rdata !== model.read_register(group, MASK_LO)) begin
+      fail($sformatf("read-back after ERROR transfers %h %h", results[1].rdata, results[3].rdata));
+    end
+    check_group(group);
+    check_status();
+
+    // Enabling under traffic: the first arrivals after the MASK_HI turn must see the new mask
+    for (int trial = 0; trial < 3; trial++) begin
+      group = 2 + BANKS * (30 + trial);
+      old_mask = 64'h0000_0000_0000_00f0;
+      new_mask = 64'h0040_0100_0002_0c00 << trial;
+      configure_group(group, old_mask);
+      set_state(group, 0, 1'b0);
+      flood_on[0] = 1'b1;
+      flood_on[1] = 1'b1;
+      fork
+        flood(0, group, new_mask, 0);
+        flood(1, group, new_mask, 0);
+      join_none
+      wait_cycles(10 + trial * 3);
+      configure_group(group, new_mask);
+      wait_cycles(20);
+      flood_on[0] = 1'b0;
+      flood_on[1] = 1'b0;
+      wait_cycles(2);
+      drain();
+      check_group(group);
+    end
+
+    // Enabling by a STATE write under traffic
+    group = 6 + BANKS * 33;
+    new_mask = 64'h0300_0000_0c00_0030;
+    configure_group(group, new_mask);
+    set_state(group, 16'h0100, 1'b0);
+    flood_on[2] = 1'b1;
+    fork
+      flood(2, group, new_mask, 16'h0100);
+    join_none
+    wait_cycles(7);
+    set_state(group, 16'h0100, 1'b1);
+    wait_cycles(16);
+    flood_on[2] = 1'b0;
+    wait_cycles(2);
+    drain();
+    check_group(group);
+
+    // A live group rewritten mid-epoch: MASK_LO alone changes nothing, MASK_HI restarts at epoch 0
+    group = 4 + BANKS * 50;
+    other = group + BANKS;
+    old_mask = (64'd1 << 3) | (64'd1 << 20) | (64'd1 << 40) | (64'd1 << 60);
+    new_mask = (64'd1 << 5) | (64'd1 << 20) | (64'd1 << 33) | (64'd1 << 60);
+    configure_group(group, old_mask);
+    offer(0, make_flit(group, 0, 3, 0));
+    offer(1, make_flit(group, 0, 40, 0));
+    drain();
+    config_write(group, MASK_LO, new_mask[31:0]);
+    offer(2, make_flit(group, 0, 20, 0));
+    offer(3, make_flit(group, 0, 60, 0));
+    offer(0, make_flit(group, 1, 3, 0));
+    offer(1, make_flit(group, 1, 40, 0));
+    offer(2, make_flit(group, 2, 60, 0));
+    drain();
+    check_register(group, STATE);
+    flood_on[3] = 1'b1;
+    fork
+      flood(3, other, 64'hffff_ffff_ffff_ffff, 0);
+    join_none
+    config_write(group, MASK_HI, new_mask[63:32]);
+    flood_on[3] = 1'b0;
+    wait_cycles(2);
+    drain();
+    check_group(group);
+    offer(0, make_flit(group, 1, 60, 0));
+    offer(1, make_flit(group, 0, 3, 0));
+    offer(2, make_flit(group, 0, 5, 0));
+    offer(3, make_flit(group, 0, 20, 0));
+    offer(0, make_flit(group, 0, 33, 0));
+    offer(1, make_flit(group, 0, 60, 0));
+    drain();
+    check_group(group);
+
+    // A STATE write to a live group sets the epoch and clears both slots
+    group = 2 + BANKS * 17;
+    offer(0, make_flit(group, 5, 0, 0));
+    offer(1, make_flit(group, 5, 2, 0));
+    offer(2, make_flit(group, 6, 4, 0));
+    drain();
+    set_state(group, 7, 1'b1);
+    for (int port = 0; port < 64; port++) begin
+      if (model.group_state[group].mask[port]) begin
+        offer(port % LANES, make_flit(group, 7, port, 0));
+      end
+    end
+    drain();
+    check_group(group);
+
+    // No core access while the core is in reset or in its sweep. The first transfer is still
+    // waiting out the hold after a fabric reset when the core reset comes.
+    @(negedge hclk);
+    hresetn = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    transfer = ahb_item(1'b1, register_address(group, STATE), 32'h0001_0003);
+    fork
+      ahb_single(transfer, 1'b1);
+      begin
+        repeat (2) @(posedge hclk);
+        core_reset_assert();
+      end
+    join
+    if (!transfer.error) begin
+      fail("a transfer waiting when the core went into reset was not answered ERROR");
+    end
+    wait_cycles(30);
+    config_read(group, STATE, data, 1'b1);
+    config_write(group, MASK_LO, 32'h0000_0001, 1'b1);
+    config_write(group, MASK_HI, 32'h0000_0001, 1'b1);
+    core_reset_release();
+    wait_cycles(100);
+    config_write(group, STATE, 32'h0001_0009, 1'b1);
+    config_read(group, MASK_LO, data, 1'b1);
+    wait_core_ready();
+    check_group(group);
+    check_status();
+  endtask
+
+  // Core reset alone in mid-traffic with release messages held back, then a full-rate burst
+  task automatic run_core_reset();
+    longint start;
+    real arrivals;
+    real releases;
+    int spare;
+    ahb_transfer_t transfer;
+    logic [31:0] data;
+
+    stream_configure(16);
+    spare = 3 + BANKS * 99;
+    set_state(spare, 16'h0055, 1'b0);
+    stream_prefill();
+    start = cycle + 10;
+    stream_offer(start, 600);
+    wait_until(start + 100);
+    withhold[2] = 1'b1;
+    fickle_percent = 30;
+    wait_until(start + 300);
+    if (releases_outstanding() == 0) begin
+      fail("core reset: no release message outstanding when the reset starts");
+    end
+
+    // A configuration write is on its way into the core when the reset comes
+    fork
+      begin
+        transfer = ahb_item(1'b1, register_address(spare, STATE), 32'h0001_00aa);
+        ahb_single(transfer);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        core_reset_assert();
+        for (int lane = 0; lane < LANES; lane++) begin
+          offers[lane].delete();
+          offer(lane, make_flit(lane, 0, 0, 0));
+        end
+      end
+    join
+    withhold[2] = 1'b0;
+    wait_cycles(30);
+    config_read(spare, STATE, data, 1'b1);
+    core_reset_release();
+    wait_cycles(120);
+    config_read(spare, STATE, data, 1'b1);
+
+    // The flits held on the lanes go in at the first edge after the sweep
+    while (!lanes_open()) @(posedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_accept[lane] != ready_rise[lane]) begin
+        fail($sformatf("lane %0d opened at edge %0d but took its waiting flit at edge %0d", lane, ready_rise[lane],
+                       first_accept[lane]));
+      end
+    end
+    drain();
+    wait_core_ready();
+    check_register(spare, STATE);
+    check_status();
+
+    // The staged MASK_LO is zero after the reset
+    config_write(spare, MASK_HI, 32'h00c0_ffee);
+    check_group(spare);
+
+    // Masks survive the sweep; the groups come back with a STATE write
+    fickle_percent = 0;
+    for (int group = 0; group < stream_groups; group++) begin
+      set_state(group, 0, 1'b1);
+    end
+    check_group(5);
+    stream_prefill();
+    start = cycle + 10;
+    stream_offer(start, 900);
+    measure(start + 150, start + 850, arrivals, releases);
+    $display("core reset: %0.3f arrivals and %0.3f releases per cycle after the reset", arrivals, releases);
+    drain();
+    if (!full_rate(arrivals) || !full_rate(releases)) begin
+      fail($sformatf("after core reset: %0.3f arrivals and %0.3f releases per cycle", arrivals, releases));
+    end
+  endtask
+
+  // Fabric reset alone, during transfers, with arrivals running throughout
+  task automatic fabric_pulse(int delay, int width, int first_group, int second_group, logic [31:0] first_data,
+                              logic [31:0] second_data, output ahb_transfer_t second);
+    ahb_transfer_t first;
+    first = ahb_item(1'b1, register_address(first_group, STATE), first_data);
+    second = ahb_item(1'b1, register_address(second_group, STATE), second_data);
+    config_issue(first_group, STATE, first_data);
+    @(posedge hclk);
+    fork
+      ahb_single(first);
+      begin
+        @(negedge hclk);
+        repeat (delay) @(negedge hclk);
+        hresetn = 1'b0;
+        hsel = 1'b0;
+        htrans = IDLE;
+        repeat (width) @(negedge hclk);
+        hresetn = 1'b1;
+
+        // The cut write may or may not have reached its bank; the next write or a read settles it
+        config_pending[first_group] = 1'b0;
+        config_issue(second_group, STATE, second_data);
+        ahb_single(second, 1'b1);
+      end
+    join
+    if (!first.aborted && first.error) begin
+      fail("fabric reset: the interrupted write ended ERROR");
+    end
+    if (second.aborted || second.error) begin
+      fail("fabric reset: the write in the first cycle after the reset did not end OKAY");
+    end
+    config_finish(second_group, STATE, second_data, second);
+  endtask
+
+  task automatic run_fabric_reset();
+    int target;
+    int neighbour;
+    logic [31:0] data;
+    logic [31:0] earlier;
+    ahb_transfer_t second;
+    ahb_transfer_t transfer;
+
+    background_groups.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      configure_group(bank + BANKS * 60, random_mask($urandom_range(6, 1)));
+      background_groups.push_back(bank + BANKS * 60);
+    end
+    target = 1 + BANKS * 70;
+    neighbour = 2 + BANKS * 70;
+    set_state(target, 16'h0011, 1'b0);
+    set_state(neighbour, 16'h0022, 1'b0);
+    background_start(60);
+
+    // One-cycle and longer pulses at every stage of a write, with the next write in the first cycle after
+    for (int delay = 1; delay <= 12; delay++) begin
+      fabric_pulse(delay, (delay % 3 == 0) ? 3 : 1, target, target, 32'h0000_1000 + delay, 32'h0002_2000 + delay, second);
+      check_register(target, STATE);
+    end
+
+    // The cut write and the next one go to different groups
+    for (int delay = 2; delay <= 8; delay += 3) begin
+      config_read(target, STATE, earlier);
+      fabric_pulse(delay, 1, target, neighbour, 32'h0000_3000 + delay, 32'h0004_4000 + delay, second);
+      check_register(neighbour, STATE);
+      config_read(target, STATE, data);
+      if (data !== earlier && data !== (32'h0000_3000 + delay)) begin
+        fail($sformatf("fabric reset: group %0d reads %h, neither its old word nor the cut write", target, data));
+      end
+      model.group_state[target] = model.written(target, STATE, data);
+    end
+
+    // A read cut by the reset, then a read in the first cycle after it
+    transfer = ahb_item(1'b0, register_address(neighbour, STATE));
+    @(posedge hclk);
+    fork
+      ahb_single(transfer);
+      begin
+        @(negedge hclk);
+        repeat (4) @(negedge hclk);
+        hresetn = 1'b0;
+        hsel = 1'b0;
+        htrans = IDLE;
+        repeat (2) @(negedge hclk);
+        hresetn = 1'b1;
+        transfer = ahb_item(1'b0, register_address(neighbour, STATE));
+        ahb_single(transfer, 1'b1);
+        if (transfer.error || transfer.aborted || transfer.rdata !== model.read_register(neighbour, STATE)) begin
+          fail($sformatf("fabric reset: read in the first cycle after the reset gave %h", transfer.rdata));
+        end
+      end
+    join
+
+    // A reset on an idle bus
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5) @(negedge hclk);
+    hresetn = 1'b1;
+    transfer = ahb_item(1'b1, register_address(0, STATUS), 32'd0);
+    ahb_single(transfer, 1'b1);
+    if (transfer.error || transfer.aborted) begin
+      fail("fabric reset: STATUS write in the first cycle after the reset failed");
+    end
+    background_stop();
+    foreach (background_groups[position]) begin
+      check_register(background_groups[position], STATE);
+    end
+    check_register(target, STATE);
+    check_status();
+  endtask
+
+  // Release back-pressure
+  task automatic run_backpressure();
+    int double_group;
+    int single_group;
+    longint start;
+    int sent_before;
+
+    stream_configure(16);
+    double_group = 6 + BANKS * 80;
+    single_group = 1 + BANKS * 81;
+    configure_group(double_group, (64'd1 << 2) | (64'd1 << 51));
+    configure_group(single_group, 64'd1 << 27);
+
+    // Every engine out of credit while completions keep coming
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      withhold[engine] = 1'b1;
+    end
+    stream_prefill();
+    start = cycle + 10;
+    for (int round = 0; round < 4; round++) begin
+      offer(0, make_flit(double_group, 2 * round, 2, 0), start + 12 * round);
+      offer(1, make_flit(double_group, 2 * round + 1, 2, 0), start + 12 * round + 3);
+      offer(2, make_flit(double_group, 2 * round + 1, 51, 0), start + 12 * round + 6);
+      offer(3, make_flit(double_group, 2 * round, 51, 0), start + 12 * round + 9);
+    end
+    stream_offer(start + 60, 200);
+    wait_until(start + 600);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (credits_in_use[engine] != RELEASE_CREDITS) begin
+        fail($sformatf("engine %0d sent %0d messages with credits withheld, expected %0d", engine, credits_in_use[engine],
+                       RELEASE_CREDITS));
+      end
+    end
+    if (lanes_quiet()) begin
+      fail("back-pressure: the lanes never stalled with every queue full");
+    end
+
+    // Credits back engine by engine, each at its own pace
+    credit_delay[0] = 0;
+    credit_delay[1] = 5;
+    credit_delay[2] = 2;
+    credit_delay[3] = 11;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      withhold[engine] = 1'b0;
+      wait_cycles(60);
+    end
+    drain();
+
+    // Returns beyond the downstream depth set the sticky flags
+    extra_credit[1] = 1;
+    extra_credit[3] = 2;
+    wait_cycles(10);
+    check_status();
+    clear_status(32'h0000_0002);
+    check_status();
+    extra_credit[0] = 1;
+    wait_cycles(10);
+    check_status();
+    clear_status(32'h0000_000f);
+    check_status();
+
+    // The counter stays at the depth after an extra return
+    extra_credit[1] = 1;
+    wait_cycles(10);
+    withhold[1] = 1'b1;
+    sent_before = releases_seen[1];
+    for (int epoch = 0; epoch < 12; epoch++) begin
+      offer(epoch % LANES, make_flit(single_group, epoch, 27, 0), cycle + 4 + 3 * epoch);
+    end
+    wait_cycles(200);
+    if (releases_seen[1] - sent_before != RELEASE_CREDITS) begin
+      fail($sformatf("engine 1 sent %0d messages after an extra credit return, expected %0d",
+                     releases_seen[1] - sent_before, RELEASE_CREDITS));
+    end
+    withhold[1] = 1'b0;
+    drain();
+    check_status();
+    clear_status(32'h0000_0002);
+
+    // Random credit delays and stalls under random traffic with reordering
+    background_groups.delete();
+    background_groups.push_back(double_group);
+    background_groups.push_back(single_group);
+    for (int group = 0; group < 6; group++) begin
+      background_groups.push_back(group);
+    end
+    background_start(90);
+    fickle_percent = 25;
+    for (int phase = 0; phase < 40; phase++) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        credit_delay[engine] = $urandom_range(12, 0);
+        withhold[engine] = $urandom_range(3, 0) == 0;
+      end
+      wait_cycles(120);
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      withhold[engine] = 1'b0;
+    end
+    background_stop();
+    check_register(double_group, STATE);
+    check_register(single_group, STATE);
+    check_status();
+  endtask
+
+  // Arrival classification by the ordered rules
+  task automatic run_classify();
+    int group;
+    int empty;
+    int full;
+    int disabled;
+    int lane;
+    logic [63:0] mask;
+    logic [63:0] flit;
+    logic [11:0] tag;
+    int order [$];
+
+    group = 0 + BANKS * 90;
+    empty = 1 + BANKS * 90;
+    full = 2 + BANKS * 90;
+    disabled = 3 + BANKS * 90;
+    mask = (64'd1 << 0) | (64'd1 << 17) | (64'd1 << 34) | (64'd1 << 63);
+    configure_group(group, mask);
+    configure_group(empty, 64'd0);
+    configure_group(full, '1);
+    log_responses = 1'b1;
+    response_log.delete();
+
+    // Reserved bits and a disabled group change nothing, in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      configure_group(bank + BANKS * 91, mask);
+    end
+    for (int choice = 0; choice < 19; choice++) begin
+      for (int bank = choice % 2; bank < BANKS; bank += 2) begin
+        offer(bank % LANES, with_reserved_bit(make_flit(bank + BANKS * 91, 0, 17, 0), choice), cycle + 2);
+        tag = last_tag(bank % LANES);
+        drain();
+        expect_logged(tag, NON_MEMBER, $sformatf("reserved bit choice %0d in bank %0d", choice, bank));
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      check_register(bank + BANKS * 91, STATE);
+    end
+    offer(0, make_flit(disabled, 0, 0, 0));
+    tag = last_tag(0);
+    drain();
+    expect_logged(tag, NON_MEMBER, "disabled group");
+    check_register(group, STATE);
+
+    // Distances from the current epoch
+    set_state(group, 16'h7ffe, 1'b1);
+    offer(0, make_flit(group, 16'h7ffe + 2, 0, 0));
+    tag = last_tag(0);
+    drain();
+    expect_logged(tag, RETRY, "epoch two ahead");
+    check_register(group, STATE);
+    set_state(group, 16'h7ffe, 1'b1);
+    offer(1, make_flit(group, 16'h7ffe + 16'h7fff, 0, 0));
+    tag = last_tag(1);
+    drain();
+    expect_logged(tag, RETRY, "epoch 2^15 - 1 ahead");
+    offer(2, make_flit(group, 16'h7ffe + 16'h8000, 0, 0));
+    tag = last_tag(2);
+    drain();
+    expect_logged(tag, DUPLICATE, "epoch 2^15 ahead");
+    offer(3, make_flit(group, 16'h7ffd, 0, 0));
+    tag = last_tag(3);
+    drain();
+    expect_logged(tag, DUPLICATE, "epoch one behind");
+    offer(0, make_flit(group, 16'h7ffe, 5, 0));
+    tag = last_tag(0);
+    drain();
+    expect_logged(tag, NON_MEMBER, "port outside the mask");
+    check_register(group, STATE);
+    set_state(group, 16'h7ffe, 1'b1);
+    check_register(group, STATE);
+    offer(0, make_flit(group, 16'h7ffe, 34, 0));
+    offer(1, make_flit(group, 16'h7ffe, 34, 0), cycle + 12);
+    tag = last_tag(1);
+    offer(2, make_flit(group, 16'h7fff, 63, 0));
+    offer(3, make_flit(group, 16'h7fff, 63, 0));
+    drain();
+    expect_logged(tag, DUPLICATE, "second arrival of a port");
+    check_register(group, STATE);
+
+    // Completion across the epoch wrap, single and double
+    set_state(group, 16'hffff, 1'b1);
+    for (int port = 0; port < 64; port++) begin
+      if (mask[port]) begin
+        offer(port % LANES, make_flit(group, 16'hffff, port, 0));
+        offer((port + 1) % LANES, make_flit(group, 16'h0000, port, 0), cycle + 30);
+      end
+    end
+    drain();
+    check_register(group, STATE);
+    set_state(group, 16'hfffe, 1'b1);
+    offer(0, make_flit(group, 16'hfffe, 0, 0));
+    offer(1, make_flit(group, 16'hfffe, 17, 0));
+    offer(2, make_flit(group, 16'hfffe, 34, 0));
+    for (int port = 0; port < 64; port++) begin
+      if (mask[port]) begin
+        offer(3, make_flit(group, 16'hffff, port, 0));
+      end
+    end
+    offer(0, make_flit(group, 16'hfffe, 63, 0), cycle + 40);
+    offer(1, make_flit(group, 16'h0000, 0, 0), cycle + 41);
+    drain();
+    check_register(group, STATE);
+
+    // An empty mask answers every port non-member; a full mask releases every port
+    for (int port = 0; port < 64; port += 9) begin
+      offer(port % LANES, make_flit(empty, 0, port, 0));
+    end
+    drain();
+    check_register(empty, STATE);
+    for (int port = 0; port < 64; port++) begin
+      order.push_back(port);
+    end
+    order.shuffle();
+    foreach (order[position]) begin
+      lane = $urandom_range(LANES - 1, 0);
+      offer(lane, make_flit(full, 0, order[position], 0));
+    end
+    drain();
+    check_register(full, STATE);
+    log_responses = 1'b0;
+
+    // Random arrivals of every kind over groups in every bank
+    background_groups.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 100; index < 101 + bank % 2; index++) begin
+        configure_group(bank + BANKS * index, random_mask($urandom_range(8, 1)));
+        background_groups.push_back(bank + BANKS * index);
+      end
+    end
+    background_groups.push_back(group);
+    fickle_percent = 20;
+    background_start(70);
+    wait_cycles(12000);
+    background_stop();
+    foreach (background_groups[position]) begin
+      check_register(background_groups[position], STATE);
+    end
+  endtask
+
+  // Start-up: both resets from time zero, the clear sweep, then the bank count from STATUS
+  task automatic start_up();
+    logic [31:0] data;
+    repeat (3) @(posedge hclk);
+    ahb_monitoring = 1'b1;
+    repeat (8) @(posedge core_clk);
+    monitoring = 1'b1;
+    repeat (8) @(posedge core_clk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    core_reset_release();
+    wait_core_ready();
+    config_read(0, STATUS, data);
+    if (data[11:8] != 4'(BANKS)) begin
+      fail($sformatf("STATUS gives %0d banks, the bench is built for %0d", data[11:8], BANKS));
+    end
+  endtask
+
+  initial begin
+    model = new(BANKS);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    start_up();
+    case (test_name)
+      "latency": run_latency();
+      "workload": run_workload();
+      "stepping": run_stepping();
+      "hazard": run_hazard();
+      "config": run_config();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "backpressure": run_backpressure();
+      "classify": run_classify();
+      default: fail($sformatf("no run named '%s'", test_name));
+    endcase
+    drain();
+    $display("%s: %0d statuses and %0d release messages checked, %0d AHB transfers", test_name, status_count,
+             release_count, transfer_count);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
