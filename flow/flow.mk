@@ -1,0 +1,97 @@
+# Flow stages, one database each in FLOW_BUILD
+
+# A stage runs again when the content of its inputs changes, not their dates. Each keeps the
+# hash of its scripts, its constraints and the stage before it in FLOW_BUILD/STAGE.hash, which
+# is rewritten only when the hash differs, and the stage before it is an order-only prerequisite.
+
+FLOW_BUILD ?= build/flow
+THREADS ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_TOP := einbeck_brs
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_LIB := $(FLOW_BUILD)/lib
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_CONSTRAINTS := constraints/func.sdc constraints/crossings.sdc
+FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) LIB_DIR=$(FLOW_LIB) PLATFORM_DIR=$(FLOW_PLATFORM) \
+            DESIGN_TOP=$(FLOW_TOP) THREADS=$(THREADS) CLOCK_PERIOD_PS=909 TMPDIR=/tmp
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# Stage hashes, each over its own inputs and the hash of the stage before it
+flow_hash = $(shell cat $(2) | sha256sum | cut -c1-32 | sed 's/^/$(1) /' | sha256sum | cut -c1-32)
+# The kit's Liberty at SS and FF in three flavours; its second FF view of the RVT simple
+# cells (250407) is left out so that each corner has one view of every cell
+FLOW_KIT_LIBS := $(foreach lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SF][SF]_nldm_2*.lib*),$(if $(findstring 250407,$(lib)),,$(lib))) \
+                 $(addprefix $(FLOW_PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib)
+HASH_lib := $(shell echo $(FLOW_KIT_LIBS) | sha256sum | cut -c1-32)
+HASH_synth := $(call flow_hash,$(HASH_lib),flow/synth.tcl $(RTL_FILES))
+HASH_floorplan := $(call flow_hash,$(HASH_synth),flow/floorplan.tcl)
+HASH_pdn := $(call flow_hash,$(HASH_floorplan),flow/pdn.tcl)
+HASH_scan := $(call flow_hash,$(HASH_pdn),flow/scan.tcl)
+HASH_global_place := $(call flow_hash,$(HASH_scan),flow/global_place.tcl flow/libraries.tcl $(FLOW_CONSTRAINTS))
+HASH_place := $(call flow_hash,$(HASH_global_place),flow/place.tcl flow/layout_image.tcl)
+
+.PHONY: synth floorplan pdn scan global-place place flow-ci check-floorplan check-floorplan-broken FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+scan: $(FLOW_BUILD)/scan.odb
+global-place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/place.odb
+
+# CI: the flow through global placement, whose script fails on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected supply
+flow-ci: global-place
+
+$(FLOW_BUILD)/%.hash: FORCE
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@echo '$(HASH_$*)' | cmp -s - $@ || echo '$(HASH_$*)' > $@
+
+# Run-time copy of the kit's Liberty, unpacked, at the slow and fast corners
+$(FLOW_LIB)/done: $(FLOW_BUILD)/lib.hash
+	mkdir -p $(FLOW_LIB)
+	for lib in $(FLOW_KIT_LIBS); do \
+	  case $$lib in *.gz) gunzip -c $$lib > $(FLOW_LIB)/$$(basename $$lib .gz) ;; *) cp $$lib $(FLOW_LIB)/ ;; esac; \
+	done
+	touch $@
+
+# Each stage: its log in FLOW_BUILD/logs, the time it took at the log's end
+define flow_stage
+	@echo "flow: $(1)"
+	@start=$$(date +%s); $(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1; status=$$?; \
+	  echo "stage $(1) took $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -40 $(FLOW_LOGS)/$(1).log; exit $$status; fi
+endef
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash | $(FLOW_LIB)/done
+	$(call flow_stage,synth,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash | $(FLOW_BUILD)/synth.v
+	$(call flow_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash | $(FLOW_BUILD)/floorplan.odb
+	$(call flow_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.hash | $(FLOW_BUILD)/pdn.odb
+	$(call flow_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.hash | $(FLOW_BUILD)/scan.odb
+	$(call flow_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash | $(FLOW_BUILD)/global_place.odb
+	$(call flow_stage,place,$(OPENROAD) flow/place.tcl)
+	$(call flow_stage,layout_image,xvfb-run -a $(OPENROAD) flow/layout_image.tcl)
+
+# Our own check of the floorplan and scan targets, on the design placed in CI
+CHECK_DB ?= $(FLOW_BUILD)/global_place.odb
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
+
+# The same check on a copy with one SRAM turned the wrong way, which it must reject
+check-floorplan-broken: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) BREAK_FLOORPLAN=1 $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/reports/check_floorplan_broken.txt 2>&1; status=$$?; \
+	  grep -E '^(BROKEN|PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/reports/check_floorplan_broken.txt; \
+	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a broken floorplan"; exit 1; fi
