@@ -1,0 +1,27 @@
+# einbeck-brs build: bench, models, flow stages, sign-off and hand-off views
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/einbeck_brs.toml
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+export TMPDIR := /tmp
+
+.PHONY: all ci ci-function ci-early signoff
+
+all: place
+
+include tb/bench.mk
+include flow/flow.mk
+include model/model.mk
+include scripts/checks.mk
+
+# CI: function checks, the flow through global placement, early sign-off and our own floorplan check
+ci: ci-function flow-ci ci-early check-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
+
+ci-early: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/global_place.odb -j $(THREADS) --out build/signoff/ci_early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

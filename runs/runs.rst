@@ -1,0 +1,58 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV (10% on the SRAMs), 30 ps setup and
+8 ps hold uncertainty, ideal clocks and placement parasitics until the clock
+tree is built. Hold is read at the fast corner before hold repair. Cells count
+every instance but the 24 SRAMs; logic cells also leave out taps. Overflow and
+DRC counts need a global and a detailed route, which these runs did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - core_clk WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells (logic)
+     - record
+   * - 1
+     - first full RTL
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,224
+     - 34,444
+     - `Trial synthesis and bank count <trial_synthesis.rst>`_
+   * - 2
+     - first full RTL
+     - detailed placement, repair_design only
+     - -40.4
+     - -3,559
+     - -8.1
+     - n/a
+     - n/a
+     - 6,817
+     - 50,510 (40,283)
+     - `Placement timing <placement_timing.rst>`_
+   * - 3
+     - first full RTL
+     - detailed placement, setup repair after legalisation
+     - +2.1
+     - 0
+     - -8.1
+     - n/a
+     - n/a
+     - 6,520
+     - 48,464 (38,213)
+     - `Placement timing <placement_timing.rst>`_
