@@ -4,6 +4,8 @@ SIGNOFF_CONFIG := signoff/einbeck_brs.toml
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 export TMPDIR := /tmp
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all ci ci-function ci-early signoff
 
