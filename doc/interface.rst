@@ -346,7 +346,8 @@ register r of group g is at byte address 16g + 4r.
        zero
 
 Mask bit p is set when port p is a member. A mask that was never written reads
-undefined data. A MASK_HI write to a live group abandons its open epochs. A new
+undefined data, so a group must get its mask (MASK_LO, then MASK_HI) before a
+STATE write enables it. Masks survive a core reset. A MASK_HI write to a live group abandons its open epochs. A new
 credit error in the same cycle as its clear leaves the flag set.
 
 Scan
@@ -377,12 +378,12 @@ the first edge at which it is sampled high again.
      - seen at the ports
    * - up to R+1
      - Arrivals can still be accepted and messages still sent. Arrivals
-       accepted at R-4 or later get no status.
+       accepted at R-5 or later get no status.
    * - from R+1
      - Returned credits are ignored.
    * - from R+2
-     - ``arr_ready`` and ``rel_valid`` sampled low. Completions not yet sent
-       are lost. ``rsp_valid`` is sampled low from R+3.
+     - ``arr_ready``, ``rsp_valid`` and ``rel_valid`` sampled low. Completions
+       not yet sent are lost.
    * - E+259
      - ``arr_ready`` sampled high on all four lanes for the first time, and an
        arrival offered then is accepted

@@ -665,8 +665,8 @@ deasserts it on an hclk edge and the slave must take a transfer in the first
 cycle after it. A two-flop reset synchronizer would drop that transfer.
 
 ``core_rst_n`` is registered at the port and spread through five regional
-registers. The port stage forces ``arr_ready`` and ``rel_valid`` low, one cycle
-before any logic behind them is reset, so no transfer is taken by logic that is
+registers. The port stage forces ``arr_ready``, ``rsp_valid`` and ``rel_valid``
+low, one cycle before any logic behind them is reset, so no transfer is taken by logic that is
 about to reset. Everything else resets from the regional stage. One edge with
 ``core_rst_n`` sampled low is a full reset. With R the first edge at which it is
 sampled low and E the first edge at which it is sampled high again:
@@ -678,7 +678,7 @@ sampled low and E the first edge at which it is sampled high again:
    * - edge
      - effect
    * - R+1
-     - ``arr_ready`` and ``rel_valid`` low
+     - ``arr_ready``, ``rsp_valid`` and ``rel_valid`` low
    * - R+2
      - every lane, the crossbar, banks, queues, engines and the configuration
        port reset. Statuses and messages in flight are lost.
