@@ -125,7 +125,7 @@ module einbeck_brs_tb;
 
   initial begin
     real limit_us;
-    limit_us = 400.0;
+    limit_us = 100.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.0f us", limit_us));

@@ -34,7 +34,7 @@ The figures come from the commit that adds this table and the runs recorded in `
 make ci
 ```
 
-`.ci/run` installs what is missing and runs exactly this. It is:
+`.ci/run` installs what is missing and runs its four steps one by one, closing with a count of them. They are:
 
 - `signoff run signoff/einbeck_brs.toml --only lock,design,bench,coverage,mutants`: the limits, the design description, every bench run on the RTL, line and branch coverage, and the mutants;
 - the flow through global placement (`make flow-ci`), whose last script fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
