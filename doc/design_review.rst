@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work started.
 Each row gives a case that the plan failed, its
 severity, the change now in "einbeck-brs specification" (or why none was made),
 and the run that covers it. No requirement was eased. S1 comes from a second
-review of the register access.
+review of the register access, and M1 and M2 from the Murphi models described in
+"einbeck-brs specification", section Model checking.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,8 @@ review of the register access.
        messages per engine. One entry is reserved per grant and handed back at
        the result stage when nothing completes. The depth (4) is derived from
        the credit loop.
-     - ``test=workload``, ``test=backpressure``
+     - ``test=workload``, ``test=backpressure``, ``test=cases``, barrier
+       protocol model
    * - R2
      - Never granting a bank three cycles after its last grant locks each bank
        to one edge parity. Lanes that step across neighbouring banks (lane l,
@@ -37,7 +39,8 @@ review of the register access.
      - Write-back at the first non-read edge from read + 3 on, held in the
        result register, with forwarding from the previous request at gaps of 2
        and 3. The crossbar only spaces a bank's grants by two cycles.
-     - ``test=stepping``, ``test=hazard``, bank pipeline model
+     - ``test=stepping``, ``test=hazard``, ``test=cases``, bank pipeline
+       model
    * - R3
      - An XOR-fold hash does not rotate consecutive groups over the banks.
        Groups 32 to 35 hit the four banks granted a cycle earlier, 3.6 or 3.0
@@ -52,7 +55,7 @@ review of the register access.
      - medium
      - After a configuration grant the crossbar grants that bank nothing until
        the turn's write-back.
-     - ``test=config``
+     - ``test=config``, ``test=cases``, bank pipeline model
    * - R5
      - A core reset alone clears the release credit counters while the
        downstream owes nothing. Every engine stays at zero credits, the queues
@@ -128,6 +131,24 @@ review of the register access.
        synchronizers, the longest configuration turn and the acknowledge's
        return.
      - ``test=fabric_reset``
+   * - M1
+     - The sweep does not write masks, so a group enabled by a STATE write
+       before its first mask commit classifies against an undefined mask.
+     - medium
+     - The specification requires a group's mask to be written before a STATE
+       write enables it. Masks survive a core reset by design, so a STATE write
+       alone can enable a group again after one.
+     - ``test=config``, which commits every mask before enabling its group
+   * - M2
+     - The configuration lockout must end no earlier than edge g+4. Read as
+       lasting until the configuration turn has computed, it ends at g+3, and
+       the next arrival takes the old mask with the commit's cleared bitmap, so
+       a port just removed gets an ACK.
+     - medium
+     - The crossbar keeps the bank closed for three cycles after a
+       configuration grant at g, so the next grant comes at g+4 at the
+       earliest, after the write-back.
+     - bank pipeline model, ``test=cases`` (``mask_commit_lockout``)
 
 Two estimates were noted without a fault. The register count may reach 11,000
 to 12,000 flops rather than 8,000, and the farthest status transport may be up

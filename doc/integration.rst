@@ -60,7 +60,9 @@ takes a transfer in the first cycle after it.
 After ``core_rst_n`` is released the block clears its group state, which takes
 258 cycles, and then raises ``arr_ready``. Every group is then disabled, so the
 masks and states must be written again (a MASK_HI or STATE write enables a
-group). The masks themselves survive a core reset.
+group). The masks themselves survive a core reset. After power-up they are
+undefined, so every group needs a MASK_HI write before a STATE write enables
+it.
 
 Downstream multicast replication
 ================================
@@ -82,7 +84,9 @@ The status latency is fixed at 6 cycles, from the edge that accepts a flit to
 the edge that loads its status, for every bank and every lane. The response
 port has no ready, so the ingress crossbar must take a status in the cycle it
 is presented. Statuses come back in order on each lane and carry the flit's
-12-bit tag. The input and output budgets are 45% of the core_clk period on the
+12-bit tag. The sources must keep each group's epochs inside the window given
+in "einbeck-brs specification", section Barrier rules. The input and output
+budgets are 45% of the core_clk period on the
 arrival and response pins and 50% on the release pins, and every one of these
 pins connects to a register inside the block behind at most a buffer.
 
@@ -93,7 +97,7 @@ The slave has no burst, protection or master lock signals and takes word
 transfers only. Every access that reaches the group state inserts wait states
 while it crosses to the core clock, at most 20 outside resets. The first such
 access after ``hresetn`` waits at least 16 hclk cycles more. Accesses while the
-core is in reset or clearing its state end in ERROR. The input and output
+core is in reset or clearing its state end in ERROR, STATUS accesses included. The input and output
 budgets are 40% of the hclk period.
 
 Scan

@@ -291,13 +291,15 @@ The slave follows AHB-Lite. A transfer is taken at an edge at which ``hsel``,
 ``hready`` and ``htrans[1]`` are high (NONSEQ or SEQ, both treated alike). IDLE
 and BUSY transfers, and edges without ``hsel``, get a zero-wait OKAY.
 
-Every taken transfer starts its data phase with ``hreadyout`` low.
+Every taken transfer starts its data phase with one wait state, ``hreadyout``
+low and ``hresp`` OKAY, because ``hreadyout`` comes from a register.
 
 * A transfer with ``hsize`` other than 3'b010, with haddr[1:0] other than 0, or
-  with a group at or above 256 x BANKS in registers 0 to 2, ends in ERROR. So
-  does one that needs the core while the core is not ready. The ERROR follows
-  one wait state (more when the core stops being ready during the access), as
-  one cycle with ``hresp`` high and ``hreadyout`` low and one with both high.
+  with a group at or above 256 x BANKS in registers 0 to 2, ends in ERROR after
+  that one wait state. So does every other transfer while the core is in reset
+  or in its clear sweep, after two wait states or more, because each register
+  is served by the core, STATUS and MASK_LO writes included. An ERROR is one
+  cycle with ``hresp`` high and ``hreadyout`` low and one with both high.
 * Every other transfer is handed to the core and inserts wait states until the
   core has answered. Outside resets it has at most 20 wait states. It ends with
   one cycle of ``hreadyout`` high and ``hresp`` low, and a read's data is on
@@ -461,8 +463,8 @@ Where requests meet
    * - AHB access while ``hresetn`` is low
      - Ignored.
    * - core access in progress when ``hresetn`` falls
-     - No response. A write reaches its group entirely or not at all, before
-       any later access.
+     - No response. The access may or may not be carried out. A write reaches
+       its group entirely or not at all, before any later access.
    * - first access after a fabric reset
      - Taken at F. An access needing the core is handed over at F+16 at the
        earliest and ends OKAY within 36 wait states if the core is ready then,

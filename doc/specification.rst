@@ -138,11 +138,13 @@ a flit that is granted at its first chance.
        entry is reserved. The lane pushes the flit's tag.
      - spine centre
    * - 3
-     - SRAM read (all three macros capture the index) and the bank request
-       register. The forwarding match is registered here.
+     - SRAM read and the bank request register. An arrival reads all three
+       macros, a configuration turn the mask and the state word. The
+       forwarding match is registered here.
      - bank channel
    * - 4
-     - SRAM outputs registered (bitmap 128, mask 64, state 32 bits). The port
+     - SRAM outputs registered (bitmap 128, mask 64, state 32 bits), with the
+       forwarding mux in front of the bitmap and state registers. The port
        number is decoded to one-hot in the cycle before.
      - bank channel
    * - 5
@@ -181,8 +183,49 @@ The macros are single-port, so a bank cannot read and write at one edge. A
 request reads at edge r. Its result register is loaded at r+2 and written back
 at the first edge from r+3 on that is not a read edge, which is r+3 or r+4. The
 result register holds the new value until then, so no write buffer is needed.
-Only the words that changed are written, and every write is of the whole word
-because the macros have no write mask.
+Every request's read edge blocks write-backs to all three macros. This holds for
+configuration turns as well, although they leave the bitmap macro idle, since a
+configuration write clears both slots and a read does not need them.
+
+A word is written back only when the turn may have changed it, and always as a
+whole word because the macros have no write mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - turn
+     - bitmap
+     - state word
+     - mask
+   * - ACK (rules 5 and 7)
+     - written
+     - written if it completes
+     -
+   * - RETRY, or NON_MEMBER under rule 3
+     -
+     - written (flag)
+     -
+   * - DUPLICATE, or NON_MEMBER under rules 1 and 2
+     -
+     -
+     -
+   * - MASK_HI write
+     - written
+     - written
+     - written
+   * - STATE write
+     - written
+     - written
+     -
+   * - configuration read
+     -
+     -
+     -
+
+A turn that writes nothing still loads its result register with the words it
+read or forwarded. A later turn that forwards from it therefore gets the same
+value as the macro will hold, so skipping the write hides no change.
 
 The crossbar grants a bank at most every other cycle and applies no other
 spacing, so a bank can take requests on either edge parity. Two write-backs
@@ -191,12 +234,17 @@ write-back is moved to r+4 only when r+3 is a read, and then r+4 cannot be a
 read as well.
 
 A request that reads two or three cycles after the previous request to the same
-bank reads before that request's write-back, so the SRAM gives it stale data. If
-both have the same index, the compute stage takes the previous request's result
-register instead of the SRAM register. The match is decided at the read edge and
-registered, so the forwarding mux adds one level to the compute stage. Requests
-four or more cycles apart read fresh data. Only the bitmap and the state word
-are forwarded, because arrivals never change the mask.
+bank reads before that request's write-back, so the SRAM gives it stale data. At
+the read edge the bank compares the index with the previous request's and
+counts the edges since that request read. Gap 2 or 3 with an equal index sets
+the forward flag, which is registered with the request. The flag then loads the
+previous request's result register into the bitmap and state output registers
+in place of the macro data. The mux sits in front of these registers, where the
+macro access time leaves room for it, so the compute stage starts straight from
+flops. Every turn follows the flag, configuration reads included, because a
+STATE read two cycles after an arrival would otherwise return the old epoch.
+Requests four or more cycles apart read fresh data. Only the bitmap and the
+state word are forwarded, because arrivals never change the mask.
 
 Worked example. Group g has the mask {3, 7} and is at epoch 5 with an empty
 current slot. Arrival A (port 3, epoch 5) is granted at edge 2, and arrival B
@@ -227,17 +275,17 @@ current slot. Arrival A (port 3, epoch 5) is granted at edge 2, and arrival B
      - A's result {3}, B granted
      - A's result {3}
    * - 6
-     - A writes back
+     - A writes back, B's output registers take A's result register
      - B reads stale data, match registered
      - A writes back, B granted
    * - 7
-     - B's result from A's result register, {3, 7} equals the mask, epoch 5
-       completes
-     - A writes back (r+4, since r+3 was B's read)
+     - B's result {3, 7} equals the mask, epoch 5 completes
+     - A writes back (r+4, since r+3 was B's read), B's output registers take
+       A's result register
      - B reads fresh data {3}
    * - 8
      - B writes back (epoch 6, slots empty)
-     - B's result from A's result register, epoch 5 completes
+     - B's result, epoch 5 completes
      - B's SRAM outputs registered
    * - 9
      -
@@ -252,11 +300,22 @@ In all three cases B completes epoch 5 exactly as if A and B had been applied
 one after the other. Without forwarding, B at gap 2 or 3 would read an empty
 slot, answer ACK without completing, and its write-back would erase A's bit.
 
-A configuration turn (granted at edge c) reads at c+1 and writes back at c+4.
-The mask is not forwarded, so after a configuration grant the crossbar grants
-that bank nothing until edge c+4. The next request then reads at c+5, after the
-write-back. A configuration read writes nothing back, and carries its read data
-in the result register, which no request can need in those cycles.
+A configuration turn granted at edge g reads at g+1 and writes back at g+4.
+The crossbar keeps that bank closed for three cycles after the grant, so the
+next grant comes at g+4 at the earliest and reads at g+5, after the write-back.
+One cycle less would be wrong. A grant at g+3 reads at g+4, which moves the
+write-back to g+5. That request forwards the new bitmap and state word but takes
+the old mask from the macro, since the mask is never forwarded, so a port just
+removed by a MASK_HI write would get an ACK. Configuration reads are closed in
+the same way. A read writes nothing back and carries its read data in the
+result register in place of the state word, so no request may forward from it.
+
+The configuration port has priority over the lanes. A configuration turn costs
+its bank's lanes at most two grant slots (edges g and g+2). There is at most one
+turn per AHB access, and the four-phase handshake needs about 20 core cycles or
+more from one access to the next, so the lanes keep at least about four fifths
+of a bank's turns even under continuous register traffic. This bound follows
+from the handshake alone and is not model-checked.
 
 Memories
 ========
@@ -305,7 +364,7 @@ The macros' Liberty is a typical view only (clock to output 218 ps, setup
 50 ps), so sign-off derates their delays by 10% and every SRAM timing figure in
 this document is an estimate. The kit's behavioural models drive ``rd_out`` to
 unknown in a cycle without a chip enable, so the output registers load only on
-the edge after a read. Chip enables are held off while ``scan_en`` is high.
+the edge after a read, and nothing else samples ``rd_out``. Chip enables are held off while ``scan_en`` is high.
 
 Barrier rules
 =============
@@ -370,13 +429,34 @@ slot and the next slot is cleared. The status has its completed bit set.
 If one port's arrivals were reordered across lanes, the promoted slot can
 already equal the mask. The bank then completes epoch E+1 in the same turn as
 well, E becomes E+2 and both slots are cleared. Both completions travel as one
-queue entry with its double flag set, and each engine sends two messages for it,
-epoch E first. For example, with mask {0, 16} at epoch 0 the bank takes port 0
+queue entry with its double flag set, and each engine with a non-empty slice
+sends two messages for it, epoch E first. The arrival's status shows completed
+once. For example, with mask {0, 16} at epoch 0 the bank takes port 0
 epoch 0 (ACK), port 0 epoch 1 (ACK, parked), port 16 epoch 1 (ACK, parked) and
 then port 16 epoch 0. The last one completes epoch 0, the promoted slot {0, 16}
 equals the mask, and epoch 1 completes in the same turn. Engines 0 and 1 each
 send epoch 0 and then epoch 1, engines 2 and 3 send nothing, and the group is
 left at epoch 2 with both slots empty.
+
+Rule 1 covers a flit with a reserved bit set and, at 6 or 7 banks, a group at or
+above 256 x BANKS. Such a flit still takes a normal bank turn and a completion
+reservation, is answered NON_MEMBER at the fixed latency and writes nothing
+back. An out-of-range group's index is truncated onto a real index of its bank,
+which is read but never changed.
+
+The completed bit is set only by an ACK under rule 5 that completes an epoch,
+and the parked bit only under rule 7. DUPLICATE, RETRY and NON_MEMBER carry
+neither bit. A parked ACK never completes anything, even when it fills the next
+slot. That slot completes in the turn that completes the current one.
+
+A port may run one epoch ahead of its group, into the next slot. From E+2 up to
+E+2^15-1 the answer is RETRY, and the port must send that arrival again after
+its next release. The split between RETRY and a behind DUPLICATE is only right
+while every arrival reaching the bank lies between E-2^15 and E+2^15-1. An older
+copy would be answered RETRY, or park a bit at d = 1, instead of DUPLICATE. A
+flit waits only a few cycles inside the slice, so this is a rule for the
+sources. A source meets it by never sending an epoch more than 2^15-1 beyond its
+oldest arrival still in flight.
 
 Completion credits
 ==================
@@ -473,6 +553,12 @@ first. The second message of a double need not follow the first directly,
 because the engine's round-robin moves on in between. An entry leaves its queue
 when all four done bits are set, and that hands its reservation back.
 
+One bank owns each group and its queue is first in, first out, so the releases
+of one group leave every engine in epoch order. A message carries only
+epoch[4:0]. That identifies the epoch as long as a port has fewer than 32 epochs
+of one group outstanding, and the barrier rules allow it at most two (the
+current and the parked one).
+
 The downstream multicast replication must be reset with ``core_rst_n``. Each
 engine's credit counter therefore resets to ``RELEASE_CREDITS`` (8). It counts
 down per message and up per ``rel_credit`` pulse. A pulse that would take it
@@ -516,14 +602,26 @@ Register map. How each access is served is shown below.
 
 Staging MASK_LO and committing all 64 bits with MASK_HI keeps the mask from ever
 being half old and half new. Because the commit restarts the group, changing a
-live group's mask abandons its open epochs.
+live group's mask abandons its open epochs. The staging register resets to zero
+with the core.
+
+The clear sweep does not write the masks. They survive a core reset, so a STATE
+write alone can enable a group again with its old mask. After power-up a mask is
+undefined until its first MASK_HI write, so a group must get its mask before a
+STATE write enables it.
+
+Every register goes through the handshake to the core, STATUS and MASK_LO writes
+included, so each of them ends in ERROR while the core is in reset or in its
+sweep.
 
 Handshake. The slave and the core exchange every access through a four-phase
 request and acknowledge with a two-flop synchronizer each way, and a core ready
 level (core out of reset and its sweep done) synchronized into hclk.
 
 1. The slave checks the access in its first data-phase cycle and answers a bad
-   size, alignment or group, or a core that is not ready, with ERROR.
+   size, alignment or group, or a core that is not ready, with ERROR. Because
+   ``hreadyout`` comes from a flop, that first cycle is always an OKAY wait
+   state.
 2. It loads the holding registers (group, register, write, data) and raises the
    request, but only while the request and the synchronized acknowledge are both
    low. The holding registers have no reset.
@@ -685,9 +783,10 @@ sampled low and E the first edge at which it is sampled high again:
    * - E+2
      - logic leaves reset and the clear sweep writes index 0 of every bank
    * - E+257
-     - the sweep writes index 255 and the core becomes ready
+     - the core becomes ready
    * - E+258
-     - ``arr_ready`` high on all four lanes
+     - the sweep writes index 255, its last, and ``arr_ready`` goes high on all
+       four lanes
 
 A core reset alone loses the statuses of arrivals in flight, empties the
 queues, resets the credit counters to ``RELEASE_CREDITS`` and the staged MASK_LO
@@ -697,7 +796,9 @@ its sweep, the slave answers accesses that need the core with ERROR.
 
 A fabric reset alone returns the AHB slave to idle and touches no arrival, no
 queue and no bank. An access that was in the core runs to its end, so a write
-reaches its group entirely or not at all. The next core access waits as
+reaches its group entirely or not at all. A request that the reset cuts short
+may or may not be carried out, depending on whether the core's synchronizer
+caught it. The next core access waits as
 described under `Register access`_.
 
 Scan
@@ -725,7 +826,7 @@ Clock gating
 ============
 
 Clock gates are instantiated in the RTL through ``brs_clock_gate``, with
-``scan_en`` on their test enable. There are 112 at eight banks.
+``scan_en`` on their test enable. There are 100 at eight banks.
 
 .. list-table::
    :header-rows: 1
@@ -737,12 +838,13 @@ Clock gates are instantiated in the RTL through ``brs_clock_gate``, with
    * - SRAM clock pins
      - 3 per bank
      - the macro's chip enable of that cycle
-   * - bank request register, stage 4 register
+   * - bank request register, stage 4 register with the mask and state output
+       registers
      - 2 per bank
      - a request in the stage before
-   * - SRAM output registers
-     - 3 per bank
-     - a read at the edge before
+   * - bitmap output register
+     - 1 per bank
+     - an arrival read at the edge before
    * - result register
      - 1 per bank
      - a request in the compute stage
@@ -752,6 +854,9 @@ Clock gates are instantiated in the RTL through ``brs_clock_gate``, with
    * - skid buffer entries
      - 2 per lane
      - the entry is the next to be written and the buffer is not full
+   * - parse register
+     - 1 per lane
+     - a flit leaves the skid buffer
 
 Gating each SRAM clock on its idle cycles is the main power saving. An idle
 bank's macros draw no clock-pin energy, and the mask macro is clocked only on
@@ -931,17 +1036,17 @@ placement. SRAM figures rest on a typical-only model and are estimates.
      - plan
      - estimate of 909 ps
    * - SRAM output to its register
-     - 218 ps derated 10% to 240 ps, about 10 um of wire, setup and the
-       30 ps uncertainty, one cycle
-     - 300 ps
+     - 218 ps derated 10% to 240 ps, about 10 um of wire, the forwarding mux,
+       setup and the 30 ps uncertainty, one cycle
+     - 330 ps
    * - request register to SRAM address
      - about 135 um to the farthest pin (100 ps) and the derated 55 ps SRAM
        setup, one cycle
      - 260 ps
    * - compute stage
-     - forwarding mux, epoch compares, classify, merge, 64-bit compares of both
-       slots and the write-data select, about 14 levels, a full cycle from flops
-     - 610 ps
+     - epoch compares, classify, merge, 64-bit compares of both slots and the
+       write-data select, about 13 levels, a full cycle from flops
+     - 580 ps
    * - crossbar grant loop
      - lane parse register to the spine centre, arbitration, and the grant back
        to the skid pop, about 200 um in all. If it binds, the crossbar moves
@@ -966,17 +1071,89 @@ critical paths.
 Model checking
 ==============
 
-The barrier rules and the bank pipeline are model-checked in Murphi
-(``make model``). The message model covers one group with three ports on two
-lanes, one bank and two release engines, with reordering, park, retry,
-duplicate and release. Its epochs run modulo 8 with the behind rule at 4, which
-is the smallest size at which a retry, a parked arrival and a duplicate of the
-last released epoch can all be in flight. It leaves out configuration turns,
-reserved bits and out-of-range groups, the pipeline timing (each arrival is one
-atomic bank turn) and other groups sharing the engines. The pipeline model
-follows one bank cycle by cycle with its forwarding and its configuration turns
-at gaps of 2, 3 and 4. Each counterexample becomes a bench case in
-``tests/cases``.
+Two Murphi models check the barrier rules and the bank pipeline. ``make model``
+runs both with rumur on 4 threads and fails on an error, a crash, a time-out
+(300 s) or a cover point that is never hit. ``make model-selftest`` runs a
+mutated copy of each model and passes only when the expected check fails. The
+two targets take about two and a half minutes together and are not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - model
+     - states
+     - run time
+     - mutant that the self-test must catch
+   * - barrier protocol
+     - 1,787,344
+     - about 45 s
+     - the promoted slot is never compared with the mask (no double
+       completion)
+   * - bank pipeline
+     - 4,736,322
+     - 95 to 100 s
+     - forwarding at gap 2 only
+
+The barrier protocol model holds one group with three ports (two on engine 0,
+one on engine 1), two lanes one flit deep that the bank serves in any order, a
+two-entry completion queue with its reservations, two release engines with
+skips and double messages, and one credit per engine. Each arrival is one atomic
+bank turn. Ports send any epoch from their last release up to three beyond it,
+and may at any time turn cooperative. The model checks every status and every
+release against what the port itself has seen, the slot ownership, the release
+order, that no turn leaves a full current slot, the epoch window, and that every
+member can always still get its release. It leaves out configuration turns,
+rule 1, the pipeline timing, other groups sharing the engines, deeper lanes and
+more credits.
+
+Its epochs run modulo 8, with RETRY at d = 2 and 3 and behind from d = 4, which
+is the half-range rule at modulus 8. Modulus 4 would leave only d = 3 for
+behind, so a late copy of a port's last released epoch would read as a retry as
+soon as the group had moved two epochs on.
+
+The bank pipeline model runs one bank edge by edge with two indexes and two
+ports, grants every sequence that the crossbar rules allow (which also covers
+configuration priority), and compares each status, completion, STATE read and
+final table content with an atomic reference that applies the turns in grant
+order. It also checks that no read and write-back share an edge, that every
+write-back finds its edge by r+4, that no undefined macro output or stale result
+register is used, and the reservations. It leaves out the lanes, the release
+engines (the queue drains at random), the sticky flags, rule 1, MASK_LO and
+MASK_HI reads, and state writes other than enabling at any epoch or disabling at
+epoch 0. Its lockout lasts until the configuration write-back is done (next
+grant at g+5), and a run with the next grant at g+4, as built, passes as well.
+Epochs run modulo 4 (d = 2 RETRY, d = 3 behind), which leaves one value of d
+each for the current, parked, retry and behind cases. That is enough here,
+because this model compares the pipeline with a reference under the same rules,
+while the barrier protocol model checks the rules themselves.
+
+Every counterexample found is kept as a bench case in ``tests/cases``, run by
+``test=cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - what a wrong design shows
+   * - ``double_completion_reordered``
+     - an overtaken epoch 0 completes without the promoted slot, so one release
+       instead of epochs 0 and 1, and the group hangs
+   * - ``parked_slot_promotion``
+     - a parked bit not cleared on promotion, DUPLICATE instead of a parked ACK
+   * - ``epoch_window_boundaries``
+     - a wrong RETRY and DUPLICATE split at 2^15 and across the epoch wrap, and
+       release epoch fields 31 then 0
+   * - ``forwarding_gap_two_three``
+     - forwarding at gap 2 only, a turn at gap 3 reads the old epoch
+   * - ``forwarding_other_index``
+     - forwarding without the index match, or a lost write-back at r+4
+   * - ``mask_commit_lockout``
+     - the lockout ending at g+3, an ACK for a port the MASK_HI write removed
+   * - ``state_read_forwarding``
+     - forwarding for arrivals only, a STATE read that returns the previous
+       epoch
 
 Verification
 ============
