@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci ci-function ci-early signoff
+.PHONY: all ci ci-function ci-early signoff power-sources
 
 all: place
 
@@ -24,6 +24,10 @@ ci-function:
 
 ci-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/global_place.odb -j $(THREADS) --out build/signoff/ci_early
+
+# IR feed points at the bump sites, from the flow's power grid; the result is committed
+power-sources: $(FLOW_BUILD)/pdn.odb
+	SOURCES_DB=$(FLOW_BUILD)/pdn.odb SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -1012,10 +1012,11 @@ estimate) the block draws about 190 mW, about 270 mA per rail at 0.7 V. The IR
 analysis runs at the typical corner, the only one the SRAM models have.
 
 Feed points. The drop is judged at the die's bump sites over the block. They are
-given to sign-off as feed points on M9, every 40 um along each strap, so each
-rail sees a lattice of 45.6 um x 40 um. That is 30 VDD and 25 VSS feed points,
-about 9 mA and 11 mA each on average, and about 14 mA for a point over a bank
-row. The drop
+given to sign-off as feed points on every other M9 strap of each rail, every
+40 um along the strap, so each rail sees a lattice of one bank-unit pitch
+(44.5 um) by 40 um. That is 25 VDD and 25 VSS feed points, about 10 mA each on
+average and more over a bank row. ``make power-sources`` writes them from the
+flow's power grid into the sign-off configuration. The drop
 must stay within 3% on each rail. This block is one level of the switch die, so
 the 3% is its own share, and the die's drop down to the bumps belongs to the
 switch top.
