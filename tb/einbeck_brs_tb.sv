@@ -336,7 +336,7 @@ module einbeck_brs_tb;
     // Statuses
     for (int lane = 0; lane < LANES; lane++) begin
       if (rsp_valid[lane] !== 1'b0) begin
-        if (core_down && now >= core_reset_drive + 4) begin
+        if (core_down && now >= core_reset_drive + 3) begin
           fail($sformatf("lane %0d rsp_valid is %b during core reset", lane, rsp_valid[lane]));
         end
         if (pending[lane].size() == 0) begin
@@ -1228,9 +1228,9 @@ module einbeck_brs_tb;
       configure_group(group, spread_mask(group));
     end
 
-    // A credit sampled four edges after its message is the slowest return that keeps full rate
+    // A credit sampled five edges after its message is the slowest return that keeps full rate
     for (int engine = 0; engine < ENGINES; engine++) begin
-      credit_delay[engine] = 3;
+      credit_delay[engine] = 4;
     end
     start = cycle + 10;
     for (int step = 0; step < 1300; step++) begin
@@ -1728,13 +1728,22 @@ module einbeck_brs_tb;
     check_group(5);
     stream_prefill();
     start = cycle + 10;
-    stream_offer(start, 900);
+    stream_offer(start, 1000);
     measure(start + 150, start + 850, arrivals, releases);
     $display("core reset: %0.3f arrivals and %0.3f releases per cycle after the reset", arrivals, releases);
-    drain();
     if (!full_rate(arrivals) || !full_rate(releases)) begin
       fail($sformatf("after core reset: %0.3f arrivals and %0.3f releases per cycle", arrivals, releases));
     end
+
+    // A second reset while statuses and messages flow every cycle
+    wait_until(start + 900);
+    core_reset_assert();
+    for (int lane = 0; lane < LANES; lane++) begin
+      offers[lane].delete();
+    end
+    wait_cycles(12);
+    core_reset_release();
+    drain();
   endtask
 
   // Fabric reset alone, during transfers, with arrivals running throughout
@@ -2054,6 +2063,34 @@ module einbeck_brs_tb;
     offer(1, make_flit(group, 16'h0000, 0, 0), cycle + 41);
     drain();
     check_register(group, STATE);
+
+    // Every port of a full mask in every bank: current and parked duplicates, then one arrival
+    // that completes the current epoch and the full parked one behind it
+    for (int bank = 0; bank < BANKS; bank++) begin
+      configure_group(bank + BANKS * 92, '1);
+    end
+    for (int pass = 0; pass < 4; pass++) begin
+      order.delete();
+      for (int port = 0; port < 64; port++) begin
+        order.push_back(port);
+      end
+      order.shuffle();
+      foreach (order[position]) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (pass >= 2 || order[position] != 9 + bank) begin
+            offer((position + bank) % LANES, make_flit(bank + BANKS * 92, pass / 2, order[position], 0));
+          end
+        end
+      end
+      drain();
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      offer(bank % LANES, make_flit(bank + BANKS * 92, 0, 9 + bank, 0));
+    end
+    drain();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      check_register(bank + BANKS * 92, STATE);
+    end
 
     // An empty mask answers every port non-member; a full mask releases every port
     for (int port = 0; port < 64; port += 9) begin
