@@ -38,3 +38,25 @@ four-state-sim:
 four-state-sim-broken:
 	$(call run_broken_check,scripts/four_state_sim.py --netlist $(NETLIST) --work $(CHECK_DIR)/four_state_broken \
 	  --cut-reset core_rst_n,four_state_broken,'^FAIL.arr_ready')
+
+# Targets that signoff does not measure: SLVT share, utilization, clock insertion and skew
+TARGETS_DB ?= build/flow/final.odb
+TARGETS_SPEF ?= build/flow/final.spef
+TARGETS_ENV := TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) LIB_DIR=build/flow/lib
+
+.PHONY: design-targets design-targets-broken
+
+design-targets:
+	@mkdir -p $(CHECK_DIR)
+	@$(TARGETS_ENV) TARGETS_REPORT=$(CHECK_DIR)/design_targets.txt openroad -no_init -exit scripts/design_targets.tcl \
+	  > $(CHECK_DIR)/design_targets.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|design_targets|Error)' $(CHECK_DIR)/design_targets.log; exit $$status
+
+# The same check with an SLVT limit of zero, which it must refuse
+design-targets-broken:
+	@mkdir -p $(CHECK_DIR)
+	@$(TARGETS_ENV) TARGETS_SLVT_LIMIT=0 TARGETS_REPORT=$(CHECK_DIR)/design_targets_broken.txt openroad -no_init -exit \
+	  scripts/design_targets.tcl > $(CHECK_DIR)/design_targets_broken.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|design_targets)' $(CHECK_DIR)/design_targets_broken.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL slvt_share' $(CHECK_DIR)/design_targets_broken.log; then \
+	    echo "design_targets passed with an SLVT limit of zero"; exit 1; fi; echo "design-targets-broken: rejected as expected"

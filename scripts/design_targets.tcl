@@ -1,0 +1,142 @@
+# Targets that signoff does not measure, on the final database: SLVT share of cells,
+# utilization, and clock insertion delay and skew at the registers, at the SRAM clock
+# pins and at the port registers, at the slow corner with the flow's parasitics.
+source flow/libraries.tcl
+set database $::env(TARGETS_DB)
+set spef $::env(TARGETS_SPEF)
+set report $::env(TARGETS_REPORT)
+set failures 0
+set lines {}
+
+proc result {name ok text} {
+    upvar failures failures lines lines
+    if {!$ok} {
+        incr failures
+    }
+    lappend lines [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+}
+
+read_db $database
+set block [ord::get_db_block]
+if {![file exists $spef]} {
+    utl::error FLW 70 "no parasitics at $spef"
+}
+read_spef -corner slow $spef
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Vt mix over logic cells (no taps, fill or SRAMs)
+set counts [dict create LVT 0 RVT 0 SLVT 0]
+set total 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set name [$master getName]
+    if {[string match *_ASAP7_75t_SL $name]} {
+        dict incr counts SLVT
+    } elseif {[string match *_ASAP7_75t_L $name]} {
+        dict incr counts LVT
+    } elseif {[string match *_ASAP7_75t_R $name]} {
+        dict incr counts RVT
+    } else {
+        result flavour 0 "$name has no flavour suffix"
+        continue
+    }
+    incr total
+}
+set slvt_share [expr {100.0 * [dict get $counts SLVT] / $total}]
+set slvt_limit [expr {[info exists ::env(TARGETS_SLVT_LIMIT)] ? $::env(TARGETS_SLVT_LIMIT) : 28.0}]
+result slvt_share [expr {$slvt_share <= $slvt_limit}] [format "%.1f%% of %d logic cells (LVT %d, RVT %d, SLVT %d), limit %s%%" \
+    $slvt_share $total [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $slvt_limit]
+
+# Utilization: cells, taps and SRAMs over the core, fill left out
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+result utilization [expr {$utilization < 80.0}] [format "%.1f%% of the %.0f um2 core (56%% at the floorplan)" $utilization $core_area]
+
+# Clock arrival at every sink, by kind, at the slow corner
+report_worst_slack -max
+proc summary {name values} {
+    upvar lines lines
+    if {[llength $values] == 0} {
+        return
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "INFO %-22s %5d sinks, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+        $name [llength $values] $low $high $mean [expr {$high - $low}]]
+    return $mean
+}
+
+proc clock_of {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        return ""
+    }
+    return [get_full_name $clocks]
+}
+
+array set register_arrival {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pin [get_pins [$inst getName]/clk]
+    } elseif {[$master isSequential]} {
+        set pin [get_pins [$inst getName]/CLK]
+    } else {
+        continue
+    }
+    set clock [clock_of $pin]
+    if {$clock eq ""} continue
+    set kind [expr {[$master isBlock] ? "srams" : "registers"}]
+    lappend arrivals($clock,$kind) [get_property $pin arrival_max_rise]
+    if {$kind eq "registers"} {
+        set register_arrival([get_full_name [get_cells -of_objects $pin]]) [get_property $pin arrival_max_rise]
+    }
+}
+
+# Registers on port paths: the first register behind each input, the last before each output
+set port_registers {}
+set functional_inputs [get_ports -quiet {arr_* rel_credit* hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set functional_outputs [get_ports -quiet {arr_ready* rsp_* rel_valid* rel_msg* hreadyout hresp hrdata*}]
+foreach path [find_timing_paths -from $functional_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+}
+foreach path [find_timing_paths -to $functional_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+}
+
+foreach clock_name {core_clk hclk} {
+    set mean [summary "$clock_name registers" [lindex [array get arrivals $clock_name,registers] 1]]
+    summary "$clock_name SRAM clock pins" [lindex [array get arrivals $clock_name,srams] 1]
+    set values {}
+    foreach name [lsort -unique $port_registers] {
+        if {![info exists register_arrival($name)]} continue
+        if {[clock_of [get_pins -of_objects [get_cells $name] -filter "name == CLK"]] ne $clock_name} continue
+        lappend values $register_arrival($name)
+    }
+    if {[llength $values] > 0} {
+        set worst [tcl::mathfunc::max [expr {[tcl::mathfunc::max {*}$values] - $mean}] [expr {$mean - [tcl::mathfunc::min {*}$values]}]]
+        summary "$clock_name port registers" $values
+        lappend lines [format "INFO %-22s farthest %.1f ps from the mean of all its registers" "$clock_name port registers" $worst]
+    }
+}
+
+set channel [open $report w]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+if {$failures > 0} {
+    puts "design_targets: $failures checks failed"
+    exit 1
+}
+puts "design_targets: all checks passed"
