@@ -134,6 +134,12 @@ proc clear_stack {lower upper move} {
 # every address end faces the spine.
 set north_y [expr {$margin + $core_height - $bank_row_height}]
 set south_y $margin
+
+# The pins nearest a stack's inner edge (rd_out[0], 0.048 um from it) need room for their
+# access wire beside the other macro's M4 obstruction. Flush stacks left one spacing
+# marker per bank that the router could not clear, so the macro nearer the spine moves
+# ten M4 pitches into it.
+set stack_gap [expr {10 * [microns [[[ord::get_db_tech] findLayer M4] getPitch]]}]
 foreach bank $banks {
     set column [expr {$bank % $units_per_row}]
     set unit_x [expr {$margin + $zone + $column * $unit_pitch}]
@@ -143,12 +149,12 @@ foreach bank $banks {
         set stack_orient MX
         set row_y $north_y
         set mask_y [expr {$north_y + [microns [$state_master getHeight]]}]
-        set state_y $north_y
+        set state_y [expr {$north_y - $stack_gap}]
     } else {
         set bitmap_orient MY
         set stack_orient R0
         set row_y $south_y
-        set mask_y [expr {$south_y + [microns [$state_master getHeight]]}]
+        set mask_y [expr {$south_y + [microns [$state_master getHeight]] + $stack_gap}]
         set state_y $south_y
     }
     place_bank_macro $bank_macro($bank,bitmap) $unit_x $row_y $bitmap_orient
