@@ -13,6 +13,7 @@ all: place
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -29,5 +30,10 @@ ci-early: flow-ci
 power-sources: $(FLOW_BUILD)/pdn.odb
 	SOURCES_DB=$(FLOW_BUILD)/pdn.odb SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Whole sign-off: the design rebuilt to GDS, every signoff check, then our own checks.
+# Each step runs even when one before it fails, and the target fails if any did.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k scan-sim four-state-sim design-targets NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	exit $$status

@@ -1,0 +1,71 @@
+# Clock tree, constraints against the built tree, setup and hold repair at both corners
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+read_db $build/place.odb
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M7 and
+# mostly on M5, which has 19, so the tree is built and timed with M5's resistance.
+set_wire_rc -clock -layer M5
+
+# Clock tree, LVT buffers
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew_tree.txt
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# scan_en is static in functional mode and shifts at 100 MHz, where the shift mode's own
+# constraints time it. At the core period its input budget, counted from the tree's mean,
+# leaves no room for a net of 9,400 loads, so only its hold is repaired here.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+tee -file $reports/cts_before_repair.txt {report_worst_slack -max -digits 1}
+tee -file $reports/cts_before_repair.txt -append {report_tns -max -digits 1}
+tee -file $reports/cts_before_repair.txt -append {report_worst_slack -min -digits 1}
+tee -file $reports/cts_before_repair.txt -append {report_tns -min -digits 1}
+
+# Setup, then hold with a few ps in hand at both corners
+repair_timing -setup -repair_tns 100 -verbose
+
+# The kit's hold cells are barred with the other *xp* cells. Freed for hold repair, they
+# halve the buffers that the scan chains need.
+unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
+set_dont_use {HB*_ASAP7_75t_*}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Tree and slack figures at each corner
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -digits 1 > $reports/cts_latency.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/cts_hold.txt
+set summary $reports/cts_summary.txt
+file delete $summary
+foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1}
+    {report_design_area}
+    {report_cell_usage}
+} {
+    tee -file $summary -append $command
+}
+
+write_db $build/cts.odb

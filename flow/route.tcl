@@ -1,0 +1,75 @@
+# Global route, repair on its parasitics, antenna check and detailed route
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+read_db $build/cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# scan_en is timed by the shift mode's constraints only, as in the tree's repair
+set_false_path -setup -from [get_ports scan_en]
+
+# Signals on M2 to M7 with M1 for pin access, clocks from M4 up; M8 and M9 carry power.
+# At a flat 0.25 nothing overflowed (M3 50%, M5 45%, the rest 21 to 25%), but detailed
+# routing spent most of its markers on M2 (end-of-line keep-outs between the cells' pins).
+# M2 and M3 are therefore derated harder and the upper layers take the difference.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Slew and capacitance, then setup and hold, on the global routes' parasitics
+estimate_parasitics -global_routing
+tee -file $reports/route_global_before_repair.txt {report_worst_slack -max -digits 1}
+tee -file $reports/route_global_before_repair.txt -append {report_tns -max -digits 1}
+tee -file $reports/route_global_before_repair.txt -append {report_worst_slack -min -digits 1}
+tee -file $reports/route_global_before_repair.txt -append {report_tns -min -digits 1}
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+repair_timing -hold -hold_margin 5 -repair_tns 100 -verbose
+set_dont_use {HB*_ASAP7_75t_*}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
+check_placement -verbose
+
+# Figures at global route
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/route_global_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/route_global_hold.txt
+set summary $reports/route_global.txt
+file delete $summary
+foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1}
+    {report_design_area}
+} {
+    tee -file $summary -append $command
+}
+
+# Antennas: the kit's technology LEF has no antenna rules, so this only confirms it
+check_antennas -report_file $reports/route_antennas_global.txt
+
+# Detailed route
+set_thread_count $::env(THREADS)
+# The router's last iterations only revisit markers that it cannot clear (the first run stood
+# at 8 from the 6th to the 12th, about 4 minutes each), so it stops at the 20th.
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+    -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+check_antennas -report_file $reports/route_antennas.txt
+report_design_area > $reports/route_area.txt
+
+write_db $build/route.odb
