@@ -5,8 +5,9 @@ Runs
 Every run of the flow that decided something, newest last. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV (10% on the SRAMs), 30 ps setup and
 8 ps hold uncertainty, ideal clocks and placement parasitics until the clock
-tree is built. Hold is read at the fast corner before hold repair. Cells count
-every instance but the 24 SRAMs; logic cells also leave out taps. Overflow and
+tree is built. Hold is read at the fast corner, before hold repair until run 4. Cells
+count every instance, the 24 SRAMs among them; logic cells leave out the
+SRAMs and the taps. Overflow and
 DRC counts need a global and a detailed route, which these runs did not reach.
 
 .. list-table::
@@ -32,7 +33,7 @@ DRC counts need a global and a detailed route, which these runs did not reach.
      - n/a
      - n/a
      - 5,224
-     - 34,444
+     - 34,468
      - `Trial synthesis and bank count <trial_synthesis.rst>`_
    * - 2
      - first full RTL
@@ -56,3 +57,14 @@ DRC counts need a global and a detailed route, which these runs did not reach.
      - 6,520
      - 48,464 (38,213)
      - `Placement timing <placement_timing.rst>`_
+   * - 4
+     - first full RTL
+     - clock tree with setup and hold repair, on the floorplan with the stack gap
+     - -1.1 (+5.7 placed)
+     - -1.1
+     - -12.0
+     - n/a
+     - n/a
+     - 7,257
+     - 54,019 (43,734)
+     - `Clock tree and the first detailed route <clock_tree.rst>`_

@@ -4,11 +4,11 @@ einbeck-brs is the barrier reduction slice of a 64-port scale-up accelerator swi
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed design of run 3 (`runs/runs.rst`): north bank row (banks 0 to 3), the spine with the lanes and crossbar, south bank row (banks 4 to 7), the west zone with the lanes and the AHB slave, and the east zone with the completion queues and release engines.
+The picture is the placed design of run 4 (`runs/runs.rst`): north bank row (banks 0 to 3), the spine with the lanes and crossbar, south bank row (banks 4 to 7), the west zone with the lanes and the AHB slave, and the east zone with the completion queues and release engines.
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench, the Murphi models, the constraints of both modes and the flow through detailed placement are in place, and the flow stops there: there is no clock tree, routed database, GDS or final netlist yet, so every layout, timing and deck check of `signoff` is open and listed in `signoff/pending`. The outline is not frozen yet.
+The design is **not signed off**. The RTL, its testbench, the Murphi models, the constraints of both modes and the flow through the clock tree are in place. The scripts for routing, fill and GDS are written, but no routed database, GDS or final netlist of the committed flow exists yet, so every layout, timing and deck check of `signoff` is open and listed in `signoff/pending`, and `make signoff` has not been run. The outline is not frozen yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -17,12 +17,12 @@ The design is **not signed off**. The RTL, its testbench, the Murphi models, the
 | release messages per cycle, sustained | 4, at least 0.995 of it | 4.000 | bench `test=workload` |
 | status latency, farthest bank | at most 8 cycles | 6 | bench `test=latency` |
 | status latency spread over banks | 0 | 0 (6 to 6) | bench `test=latency` |
-| core_clk setup WNS, slow corner | 0 at sign-off (-45 ps at placement) | +2.1 ps after placement, ideal clocks | run 3 |
-| hold WNS, fast corner | 0 | -8.1 ps before hold repair | run 3 |
-| utilization at floorplan | 56% | 56.0% | run 3, floorplan report |
-| outline aspect | 1.0 to 1.3 | 1.151 (core 226.15 x 196.56 um) | run 3 |
-| SLVT share of cells | at most 28% | 0.0% of logic cells | run 3 |
-| cells | about 50,000 | 48,464 placed, 38,213 of them logic | run 3 |
+| core_clk setup WNS, slow corner | 0 at sign-off (-45 ps at placement) | +5.7 ps placed with ideal clocks; -1.1 ps after the clock tree and repair | run 4 |
+| hold WNS, fast corner | 0 | -12.0 ps after the clock tree and hold repair (TNS -128.5 ps) | run 4 |
+| utilization at floorplan | 56% | 56.0% (61% after the clock tree) | run 4 |
+| outline aspect | 1.0 to 1.3 | 1.151 (core 226.15 x 196.56 um, die 228.31 x 198.72 um) | run 4 |
+| SLVT share of cells | at most 28% | 0.0% of logic cells placed | run 4 |
+| cells | about 50,000 | 48,516 placed (38,231 logic), 54,019 after the clock tree | run 4 |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
