@@ -211,8 +211,20 @@ module einbeck_brs_tb;
   endfunction
 
   function automatic string describe_outcome(logic [1:0] result, logic completed, logic parked);
-    string names [4] = '{"ACK", "DUPLICATE", "RETRY", "NON_MEMBER"};
-    return $sformatf("%s%s%s", names[result], completed ? " completed" : "", parked ? " parked" : "");
+    string name;
+    case (result)
+      ACK: name = "ACK";
+      DUPLICATE: name = "DUPLICATE";
+      RETRY: name = "RETRY";
+      default: name = "NON_MEMBER";
+    endcase
+    if (completed) begin
+      name = {name, " completed"};
+    end
+    if (parked) begin
+      name = {name, " parked"};
+    end
+    return name;
   endfunction
 
   function automatic void apply_config(int group);
@@ -822,7 +834,7 @@ module einbeck_brs_tb;
       fail("bench error: a fabric reset cut a plain configuration write");
     end
     if (transfer.error != expect_error) begin
-      fail($sformatf("AHB write of %h to group %0d register_number %0d: %s, expected %s", data, group, register_number,
+      fail($sformatf("AHB write of %h to group %0d register %0d: %s, expected %s", data, group, register_number,
                      transfer.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
     end
     config_finish(group, register_number, data, transfer);
@@ -833,10 +845,10 @@ module einbeck_brs_tb;
     transfer = ahb_item(1'b0, register_address(group, register_number));
     ahb_single(transfer);
     if (transfer.aborted) begin
-      fail("bench error: a fabric reset cut a plain register_number read");
+      fail("bench error: a fabric reset cut a plain register read");
     end
     if (transfer.error != expect_error) begin
-      fail($sformatf("AHB read of group %0d register_number %0d: %s, expected %s", group, register_number,
+      fail($sformatf("AHB read of group %0d register %0d: %s, expected %s", group, register_number,
                      transfer.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
     end
     data = transfer.rdata;
@@ -856,7 +868,7 @@ module einbeck_brs_tb;
     logic [31:0] data;
     config_read(group, register_number, data);
     if (model.read_known(group, register_number) && data !== model.read_register(group, register_number)) begin
-      fail($sformatf("group %0d register_number %0d reads %h, expected %h", group, register_number, data,
+      fail($sformatf("group %0d register %0d reads %h, expected %h", group, register_number, data,
                      model.read_register(group, register_number)));
     end
   endtask
@@ -1538,11 +1550,12 @@ module einbeck_brs_tb;
     check_group(group);
     check_status();
 
-    // Enabling under traffic: the first arrivals after the MASK_HI turn must see the new mask
-    for (int trial = 0; trial < 3; trial++) begin
-      group = 2 + BANKS * (30 + trial);
+    // Enabling under traffic, in every bank: the first arrivals after the MASK_HI turn must see
+    // the new mask
+    for (int trial = 0; trial < BANKS; trial++) begin
+      group = trial + BANKS * (30 + trial);
       old_mask = 64'h0000_0000_0000_00f0;
-      new_mask = 64'h0040_0100_0002_0c00 << trial;
+      new_mask = 64'h0040_0100_0002_0c00 << (trial % 3);
       configure_group(group, old_mask);
       set_state(group, 0, 1'b0);
       flood_on[0] = 1'b1;
@@ -1551,7 +1564,7 @@ module einbeck_brs_tb;
         flood(0, group, new_mask, 0);
         flood(1, group, new_mask, 0);
       join_none
-      wait_cycles(10 + trial * 3);
+      wait_cycles(10 + trial % 4);
       configure_group(group, new_mask);
       wait_cycles(20);
       flood_on[0] = 1'b0;
@@ -1561,22 +1574,24 @@ module einbeck_brs_tb;
       check_group(group);
     end
 
-    // Enabling by a STATE write under traffic
-    group = 6 + BANKS * 33;
-    new_mask = 64'h0300_0000_0c00_0030;
-    configure_group(group, new_mask);
-    set_state(group, 16'h0100, 1'b0);
-    flood_on[2] = 1'b1;
-    fork
-      flood(2, group, new_mask, 16'h0100);
-    join_none
-    wait_cycles(7);
-    set_state(group, 16'h0100, 1'b1);
-    wait_cycles(16);
-    flood_on[2] = 1'b0;
-    wait_cycles(2);
-    drain();
-    check_group(group);
+    // Enabling by a STATE write under traffic, in every bank
+    for (int trial = 0; trial < BANKS; trial++) begin
+      group = trial + BANKS * 40;
+      new_mask = 64'h0300_0000_0c00_0030;
+      configure_group(group, new_mask);
+      set_state(group, 16'h0100, 1'b0);
+      flood_on[2] = 1'b1;
+      fork
+        flood(2, group, new_mask, 16'h0100);
+      join_none
+      wait_cycles(7);
+      set_state(group, 16'h0100, 1'b1);
+      wait_cycles(16);
+      flood_on[2] = 1'b0;
+      wait_cycles(2);
+      drain();
+      check_group(group);
+    end
 
     // A live group rewritten mid-epoch: MASK_LO alone changes nothing, MASK_HI restarts at epoch 0
     group = 4 + BANKS * 50;
@@ -2090,6 +2105,18 @@ module einbeck_brs_tb;
     drain();
     for (int bank = 0; bank < BANKS; bank++) begin
       check_register(bank + BANKS * 92, STATE);
+    end
+
+    // Masks with a few holes in every bank: the holes are non-members, every other port a member
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [63:0] holes;
+      holes = (64'd1 << bank) | (64'd1 << (21 + 2 * bank)) | (64'd1 << (63 - bank));
+      configure_group(bank + BANKS * 93, ~holes);
+      for (int port = 0; port < 64; port++) begin
+        offer((port + bank) % LANES, make_flit(bank + BANKS * 93, port % 2, port, 0));
+      end
+      drain();
+      check_register(bank + BANKS * 93, STATE);
     end
 
     // An empty mask answers every port non-member; a full mask releases every port
