@@ -923,8 +923,9 @@ from it (west and east), so that no short row goes without taps.
 With an estimated 6,500 um² of cells, about 400 um² of them in each bank, the
 first estimate is below. A trial synthesis mapped about 5,700 um² before any
 buffering, so the estimate leaves room for repair buffers and the hold buffers
-on the chains. The measured column takes the figures of the first
-synthesis, and the outline is frozen at RTL freeze.
+on the chains. The measured column gives the floorplan that the flow derives
+from the first synthesis (run 4 in the run table). The outline is frozen at RTL
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -935,37 +936,37 @@ synthesis, and the outline is frozen at RTL freeze.
      - measured
    * - cell area
      - 6,500 um²
-     -
+     - 5,224 um² synthesized
    * - core area
      - 46,720 um²
-     -
+     - 44,452 um²
    * - core (width x height)
      - 231.6 x 201.7 um
-     -
+     - 226.15 x 196.56 um (die 228.31 x 198.72 um)
    * - aspect
      - 1.15
-     -
+     - 1.151
    * - utilization, macros included
      - 56.0%
-     -
+     - 56.0%
    * - spine height
      - 33.7 um
-     -
+     - 28.56 um
    * - bank channel
      - 12.1 um
-     -
+     - 11.056 um
    * - bank-unit pitch
      - 45.6 um
-     -
+     - 44.496 um
    * - west and east zones
      - 24.6 um each
-     -
+     - 24.08 um each
    * - farthest SRAM address pin from the crossbar
      - about 135 um
-     -
+     - not measured
    * - farthest status register from the response registers
      - 180 to 290 um
-     -
+     - not measured
 
 Track budget, first estimate. A channel of 12.1 um offers about 250 M5 and
 190 M7 vertical tracks, of which the two M5 supply pairs take about 16. Near the
