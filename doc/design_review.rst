@@ -130,7 +130,12 @@ review of the register access, and M1 and M2 from the Murphi models described in
        ``hresetn`` before the holding registers are loaded, bounded by both
        synchronizers, the longest configuration turn and the acknowledge's
        return.
-     - ``test=fabric_reset``
+     - ``test=fabric_reset`` (one-cycle pulses at every stage of a write, the
+       next write in the first cycle after). It passes. The same run also
+       passes with the wait cut to one cycle, because the slave's check and
+       wait states and the core's request-edge detection already keep the next
+       request behind the old acknowledge at the specified clocks. So the run
+       shows the case handled but does not show the counted wait to be needed.
    * - M1
      - The sweep does not write masks, so a group enabled by a STATE write
        before its first mask commit classifies against an undefined mask.

@@ -206,8 +206,13 @@ module einbeck_brs_tb;
   endfunction
 
   function automatic string describe_flit(logic [63:0] flit);
-    return $sformatf("group %0d epoch %h port %0d tag %h%s", flit_group(flit), flit_epoch(flit), flit_port(flit),
-                     flit_tag(flit), flit_reserved(flit) ? " reserved" : "");
+    string text;
+    text = $sformatf("group %0d epoch %h port %0d tag %h", flit_group(flit), flit_epoch(flit), flit_port(flit),
+                     flit_tag(flit));
+    if (flit_reserved(flit)) begin
+      text = {text, " with a reserved bit"};
+    end
+    return text;
   endfunction
 
   function automatic string describe_outcome(logic [1:0] result, logic completed, logic parked);
@@ -791,6 +796,13 @@ module einbeck_brs_tb;
   end
 
   // Register access
+  function automatic string response_name(logic error);
+    if (error) begin
+      return "ERROR";
+    end
+    return "OKAY";
+  endfunction
+
   function automatic logic [14:0] register_address(int group, int register_number);
     return {group[10:0], register_number[1:0], 2'b00};
   endfunction
@@ -835,7 +847,7 @@ module einbeck_brs_tb;
     end
     if (transfer.error != expect_error) begin
       fail($sformatf("AHB write of %h to group %0d register %0d: %s, expected %s", data, group, register_number,
-                     transfer.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+                     response_name(transfer.error), response_name(expect_error)));
     end
     config_finish(group, register_number, data, transfer);
   endtask
@@ -849,7 +861,7 @@ module einbeck_brs_tb;
     end
     if (transfer.error != expect_error) begin
       fail($sformatf("AHB read of group %0d register %0d: %s, expected %s", group, register_number,
-                     transfer.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+                     response_name(transfer.error), response_name(expect_error)));
     end
     data = transfer.rdata;
   endtask
