@@ -28,6 +28,13 @@ The design is **not signed off**. The RTL, its testbench, the Murphi models, the
 
 The figures come from the commit that adds this table and the runs recorded in `runs/`.
 
+## Known weaknesses
+
+- The committed flow is not routed yet, so no sign-off check beyond the function group and the early run has judged the design.
+- One control mutant survives in some draws: the write-back flag of the state word held after its write (`brs_bank`) only repeats a write of the same word, which no port shows.
+- The fabric-reset run (second-review case S1) passes, and it also passes with the counted wait after `hresetn` cut to one cycle, so it shows the case handled but not the wait to be needed (see "einbeck-brs design review").
+- The bench runs at `BANKS = 8` only. Six and seven banks elaborate and passed a smoke test, but the sustained rate at those sizes has not been shown.
+
 ## Test
 
 ```
