@@ -51,7 +51,9 @@
       "tb/einbeck_brs_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=latency",
@@ -62,7 +64,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backpressure",
-      "+test=classify"
+      "+test=classify",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1833,7 +1833,7 @@ module einbeck_brs_tb;
     end
 
     // The cut write and the next one go to different groups
-    for (int delay = 2; delay <= 8; delay += 3) begin
+    for (int delay = 1; delay <= 8; delay++) begin
       config_read(target, STATE, earlier);
       fabric_pulse(delay, 1, target, neighbour, 32'h0000_3000 + delay, 32'h0004_4000 + delay, second);
       check_register(neighbour, STATE);
@@ -2185,6 +2185,234 @@ module einbeck_brs_tb;
     end
   endtask
 
+  // Counterexamples of the Murphi models, replayed from tests/cases
+  typedef struct {
+    int lane;
+    int group;
+    logic [11:0] tag;
+    string expected;
+    int row;
+  } case_row_t;
+
+  typedef struct {
+    int at;
+    int group;
+    int register_number;
+    bit read;
+    logic [31:0] data;
+  } case_access_t;
+
+  function automatic void split_words(string text, ref string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int position = 0; position < text.len(); position++) begin
+      if (text[position] == " " || text[position] == "\t" || text[position] == "\n" || text[position] == "\r") begin
+        if (word.len() > 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end else begin
+        word = {word, string'(text[position])};
+      end
+    end
+    if (word.len() > 0) begin
+      words.push_back(word);
+    end
+  endfunction
+
+  function automatic logic [63:0] ports_mask(string list);
+    logic [63:0] mask;
+    int value;
+    mask = '0;
+    value = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        mask[value] = 1'b1;
+        value = 0;
+      end else begin
+        value = value * 10 + (list[position] - "0");
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic bit outcome_named(string name, logic [15:0] status);
+    case (name)
+      "ack": return status[3:0] == {1'b0, 1'b0, ACK};
+      "ack-parked": return status[3:0] == {1'b1, 1'b0, ACK};
+      "ack-completed": return status[3:0] == {1'b0, 1'b1, ACK};
+      "duplicate": return status[3:0] == {2'b00, DUPLICATE};
+      "retry": return status[3:0] == {2'b00, RETRY};
+      "non-member": return status[3:0] == {2'b00, NON_MEMBER};
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic play_case(string name);
+    int file;
+    string line;
+    string words [$];
+    string earlier_outcome;
+    string later_outcome;
+    int groups [$];
+    logic [63:0] masks [$];
+    int epochs [$];
+    case_row_t rows [$];
+    case_row_t row;
+    longint start;
+    int arrow;
+    bit seen_after [int];
+    case_access_t access;
+    case_access_t accesses [$];
+    case_access_t reads [$];
+    longint previous;
+    int completions;
+
+    file = $fopen({"tests/cases/", name, ".txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cases: cannot open tests/cases/%s.txt", name));
+      return;
+    end
+
+    // Setup line: group=G ports=P,Q epoch=E, once for each group
+    void'($fgets(line, file));
+    split_words(line, words);
+    foreach (words[index]) begin
+      if (words[index] == "|") break;
+      if (words[index].substr(0, 5) == "group=") begin
+        groups.push_back(words[index].substr(6, words[index].len() - 1).atoi());
+        masks.push_back('0);
+        epochs.push_back(0);
+      end else if (words[index].substr(0, 5) == "ports=") begin
+        masks[masks.size() - 1] = ports_mask(words[index].substr(6, words[index].len() - 1));
+      end else if (words[index].substr(0, 5) == "epoch=") begin
+        epochs[epochs.size() - 1] = words[index].substr(6, words[index].len() - 1).atoi();
+      end
+    end
+    if (groups.size() == 0) begin
+      fail($sformatf("cases: %s has no setup line", name));
+    end
+    foreach (groups[index]) begin
+      configure_group(groups[index], masks[index]);
+      if (epochs[index] != 0) begin
+        set_state(groups[index], epochs[index], 1'b1);
+      end
+    end
+
+    // Rows: arrivals offered at their cycles, AHB accesses in order beside them
+    log_responses = 1'b1;
+    response_log.delete();
+    start = cycle + 8;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      split_words(line, words);
+      if (words.size() == 0 || words[0][0] == "#") continue;
+      if (words[0] == "ahb" && words.size() == 5) begin
+        access.at = words[1].atoi();
+        access.group = words[2].atoi();
+        access.read = words[4] == "read";
+        access.data = access.read ? 32'd0 : words[4].substr(2, words[4].len() - 1).atohex();
+        case (words[3])
+          "MASK_LO": access.register_number = MASK_LO;
+          "MASK_HI": access.register_number = MASK_HI;
+          "STATE": access.register_number = STATE;
+          default: fail($sformatf("cases: %s names register %s", name, words[3]));
+        endcase
+        accesses.push_back(access);
+      end else if (words.size() == 6) begin
+        row.lane = words[0].atoi();
+        row.group = words[2].atoi();
+        row.expected = words[5];
+        row.row = rows.size();
+        offer(row.lane, make_flit(row.group, words[4].atoi(), words[3].atoi(), 0), start + words[1].atoi());
+        row.tag = last_tag(row.lane);
+        rows.push_back(row);
+      end else begin
+        fail($sformatf("cases: %s has an unreadable row '%s'", name, line));
+      end
+    end
+    foreach (accesses[index]) begin
+      wait_until(start + accesses[index].at);
+      if (accesses[index].read) begin
+        config_read(accesses[index].group, accesses[index].register_number, accesses[index].data);
+        reads.push_back(accesses[index]);
+      end else begin
+        config_write(accesses[index].group, accesses[index].register_number, accesses[index].data);
+      end
+    end
+    $fclose(file);
+    drain();
+
+    // Each arrival's status, against the case's own expectation; a>b switches once per group
+    foreach (rows[index]) begin
+      bit found;
+      found = 1'b0;
+      foreach (response_log[position]) begin
+        if (flit_tag(response_log[position].flit) != rows[index].tag ||
+            response_log[position].lane != rows[index].lane) continue;
+        found = 1'b1;
+        arrow = -1;
+        for (int character = 0; character < rows[index].expected.len(); character++) begin
+          if (rows[index].expected[character] == ">") arrow = character;
+        end
+        if (arrow < 0) begin
+          if (!outcome_named(rows[index].expected, response_log[position].status)) begin
+            fail($sformatf("cases: %s row %0d: %s, the case gives %s", name, rows[index].row,
+                           describe_outcome(response_log[position].status[1:0], response_log[position].status[2],
+                                            response_log[position].status[3]), rows[index].expected));
+          end
+        end else begin
+          earlier_outcome = rows[index].expected.substr(0, arrow - 1);
+          later_outcome = rows[index].expected.substr(arrow + 1, rows[index].expected.len() - 1);
+          if (outcome_named(later_outcome, response_log[position].status)) begin
+            seen_after[rows[index].group] = 1'b1;
+          end else if (outcome_named(earlier_outcome, response_log[position].status)) begin
+            if (seen_after.exists(rows[index].group)) begin
+              fail($sformatf("cases: %s row %0d went back to %s after %s", name,
+                             rows[index].row, earlier_outcome, later_outcome));
+            end
+          end else begin
+            fail($sformatf("cases: %s row %0d: %s, the case gives %s", name, rows[index].row,
+                           describe_outcome(response_log[position].status[1:0], response_log[position].status[2],
+                                            response_log[position].status[3]), rows[index].expected));
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("cases: %s row %0d has no status", name, rows[index].row));
+      end
+    end
+    // A STATE read takes the bank slot at the one gap in its group's saturated status stream,
+    // so it must return the setup epoch plus the completions whose statuses came before that gap
+    foreach (reads[index]) begin
+      previous = -1;
+      completions = 0;
+      foreach (response_log[position]) begin
+        if (flit_group(response_log[position].flit) != reads[index].group) continue;
+        if (previous >= 0 && response_log[position].accepted + response_log[position].latency - previous > 2) break;
+        previous = response_log[position].accepted + response_log[position].latency;
+        completions += response_log[position].status[2];
+      end
+      if (reads[index].data[15:0] != 16'(epochs[0] + completions)) begin
+        fail($sformatf("cases: %s read epoch %0d, but %0d completions came before the read's turn", name,
+                       reads[index].data[15:0], completions));
+      end
+    end
+    log_responses = 1'b0;
+    $display("cases: %s, %0d arrivals replayed", name, rows.size());
+  endtask
+
+  task automatic run_cases();
+    string names [$] = '{"double_completion_reordered", "parked_slot_promotion", "epoch_window_boundaries",
+                         "forwarding_gap_two_three", "forwarding_other_index", "mask_commit_lockout",
+                         "state_read_forwarding"};
+    foreach (names[index]) begin
+      play_case(names[index]);
+    end
+  endtask
+
   initial begin
     model = new(BANKS);
     void'($value$plusargs("test=%s", test_name));
@@ -2201,6 +2429,7 @@ module einbeck_brs_tb;
       "fabric_reset": run_fabric_reset();
       "backpressure": run_backpressure();
       "classify": run_classify();
+      "cases": run_cases();
       default: fail($sformatf("no run named '%s'", test_name));
     endcase
     drain();
