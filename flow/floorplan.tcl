@@ -53,39 +53,42 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline at the starting utilization, macros included
-set utilization 0.56
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Bank unit: bitmap, channel, mask above state. The channel is at least the planned
-# 11 um, or wide enough for its bank's logic at the placement density between the keep-outs.
+# Outline, frozen at RTL freeze. The figures are derived in the specification's floorplan
+# section from the trial netlist at 56% utilization. A netlist that no longer fits them
+# stops the flow here rather than moving the die.
 set halo 2.0
 set site_width 0.054
 set row_height 0.27
+set core_width 226.152
+set core_height 196.56
+set unit_pitch 44.496
+set spine 28.56
+set zone 24.084
+set utilization_limit 0.56
 set bitmap_master [$bank_macro(0,bitmap) getMaster]
 set mask_master [$bank_macro(0,mask) getMaster]
 set state_master [$bank_macro(0,state) getMaster]
 set bank_row_height [microns [$bitmap_master getHeight]]
-set channel_logic [expr {$bank_cell_area / ($bank_row_height * 0.6)}]
-set channel [expr {max(11.0, $channel_logic + 2 * $halo)}]
-set unit_pitch [expr {[microns [$bitmap_master getWidth]] + $channel + [microns [$mask_master getWidth]]}]
-set unit_pitch [expr {ceil($unit_pitch / (4 * $site_width)) * 4 * $site_width}]
 set channel [expr {$unit_pitch - [microns [$bitmap_master getWidth]] - [microns [$mask_master getWidth]]}]
 set units_per_row [expr {($bank_count + 1) / 2}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+utl::info FLW 3 [format "core %.3f x %.2f um, spine %.2f um, bank pitch %.3f um, channel %.3f um, zones %.3f um, utilization %.2f%%" \
+    $core_width $core_height $spine $unit_pitch $channel $zone [expr {100 * $utilization}]]
+# The starting utilization is read to the whole percent that the specification gives
+if {round(100 * $utilization) > round(100 * $utilization_limit)} {
+    utl::error FLW 4 [format "the netlist fills %.2f%% of the frozen core, over the starting %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
 
-# Height from the aspect target, then the spine takes what the two bank rows leave
-set aspect 1.15
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {round($core_width / (4 * $site_width)) * 4 * $site_width}]
-set spine [expr {$core_height - 2 * $bank_row_height}]
-set zone [expr {($core_width - $units_per_row * $unit_pitch) / 2}]
-set zone [expr {round($zone / $site_width) * $site_width}]
-utl::info FLW 3 [format "core %.2f x %.2f um, spine %.2f um, bank pitch %.3f um, channel %.3f um, zones %.2f um" \
-    $core_width $core_height $spine $unit_pitch $channel $zone]
-if {$zone < 14.0 || $spine < 14.0} {
-    utl::error FLW 4 "zones or spine under 14 um: the outline does not fit the bank rows"
+# Each channel must hold its bank's logic at the placement density between the keep-outs
+set channel_logic [expr {$bank_cell_area / ($bank_row_height * 0.6)}]
+if {$channel_logic + 2 * $halo > $channel} {
+    utl::error FLW 7 [format "bank logic needs a %.2f um channel, the frozen one is %.3f um" \
+        [expr {$channel_logic + 2 * $halo}] $channel]
+}
+if {abs($spine - ($core_height - 2 * $bank_row_height)) > 0.001 || \
+    abs($zone - ($core_width - $units_per_row * $unit_pitch) / 2) > 0.001} {
+    utl::error FLW 8 "spine or zones disagree with the frozen core and bank rows"
 }
 
 # A margin of four rows round the core keeps the outer rails and their vias inside the die
@@ -263,7 +266,7 @@ foreach bank $banks {
 place_edge_pins {core_clk core_rst_n} north [expr {$best_channel - 1.0}] [expr {$best_channel + 1.0}] M7
 
 set numbers [open $build/reports/floorplan.txt w]
-puts $numbers [format "cells %.0f um2, SRAMs %.0f um2, utilization %.0f%%" $cell_area $macro_area [expr {100 * $utilization}]]
+puts $numbers [format "cells %.0f um2, SRAMs %.0f um2, utilization %.2f%%" $cell_area $macro_area [expr {100 * $utilization}]]
 puts $numbers [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" [expr {$core_width + 2 * $margin}] \
     [expr {$core_height + 2 * $margin}] $core_width $core_height [expr {$core_width / $core_height}]]
 puts $numbers [format "bank rows %.2f um, spine %.2f um, bank pitch %.3f um, channel %.3f um, zones %.2f um, keep-out %.1f um" \

@@ -91,3 +91,9 @@ max = 8
 figure = "status_latency_spread_cycles"
 value = "bench_status_latency_max_cycles - bench_status_latency_min_cycles"
 max = 0
+
+# Outline frozen at RTL freeze: die 228.31 x 198.72 um, core 226.15 x 196.56 um,
+# 56% utilization at the floorplan, aspect 1.151
+[[goal]]
+figure = "die_area_um2"
+max = 45371
