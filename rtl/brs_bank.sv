@@ -5,10 +5,7 @@
 // read + 3 on that carries no read. A request that reads two or three cycles
 // after the previous one to the same index loads that result register into
 // its macro output registers instead of the stale macro data.
-module brs_bank #(
-  parameter int BANKS = 8,
-  parameter int BANK_ID = 0
-) (
+module brs_bank (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -41,7 +38,7 @@ module brs_bank #(
   // Completion event toward the completion queue
   output logic event_valid,
   output logic event_double,
-  output logic [10:0] event_group,
+  output logic [7:0] event_index,
   output logic [4:0] event_epoch,
   output logic [63:0] event_mask,
 
@@ -192,9 +189,20 @@ module brs_bank #(
 
   assign forward_match = (s4_valid | s5_valid) & (request_index == s3_index);
 
+  // Lane field of stages 3 and 4. It passes through the bank without logic
+  // and is placed by the response path, far from the stage gates, so it
+  // loads on every edge of the free-running clock. The status register takes
+  // it only under s4_valid, which travels with it.
+  logic [3:0] s3_lane;
+  logic [3:0] s4_lane;
+
+  always_ff @(posedge clk) begin
+    s3_lane <= request_lane;
+    s4_lane <= s3_lane;
+  end
+
   // Bank request register
   logic s3_clk;
-  logic [3:0] s3_lane;
   logic s3_config;
   logic [2:0] s3_operation;
   logic s3_invalid;
@@ -210,7 +218,6 @@ module brs_bank #(
   );
 
   always_ff @(posedge s3_clk) begin
-    s3_lane <= request_lane;
     s3_config <= request_config;
     s3_operation <= request_operation;
     s3_invalid <= request_invalid;
@@ -222,7 +229,6 @@ module brs_bank #(
 
   // Stage 4 register, loaded at the same edge as the macro output registers
   logic s4_clk;
-  logic [3:0] s4_lane;
   logic s4_arrival;
   logic s4_invalid;
   logic s4_read_mask_low;
@@ -231,13 +237,9 @@ module brs_bank #(
   logic s4_write_mask;
   logic s4_write_state;
   logic [7:0] s4_index;
-  logic [10:0] s4_group;
   logic [63:0] s4_port_select;
   logic [15:0] s4_epoch;
   logic [15:0] s4_epoch_previous;
-  logic [10:0] s3_group;
-
-  assign s3_group = 11'(32'(s3_index) * BANKS + BANK_ID);
 
   brs_clock_gate u_s4_gate (
     .clk       (clk),
@@ -247,7 +249,6 @@ module brs_bank #(
   );
 
   always_ff @(posedge s4_clk) begin
-    s4_lane <= s3_lane;
     s4_arrival <= ~s3_config;
     s4_invalid <= s3_invalid;
     s4_read_mask_low <= s3_config & (s3_operation == OPERATION_READ_MASK_LOW);
@@ -256,7 +257,6 @@ module brs_bank #(
     s4_write_mask <= s3_config & (s3_operation == OPERATION_WRITE_MASK);
     s4_write_state <= s3_config & (s3_operation == OPERATION_WRITE_STATE);
     s4_index <= s3_index;
-    s4_group <= s3_group;
     s4_port_select <= 64'd1 << s3_port;
     s4_epoch <= s3_epoch;
     s4_epoch_previous <= s3_epoch - 16'd1;
@@ -436,7 +436,6 @@ module brs_bank #(
     status_completed <= complete;
     status_parked <= take_next;
     event_double <= complete_double;
-    event_group <= s4_group;
     event_epoch <= current_epoch[4:0];
   end
 
@@ -481,6 +480,7 @@ module brs_bank #(
   // The mask register holds this turn's mask until the next read's data
   // arrives, which is never before the queue has captured the event.
   assign event_mask = stored_mask;
+  assign event_index = result_index;
   assign config_read_data = result_state;
 
 endmodule

@@ -13,13 +13,13 @@ module brs_completion_queue #(
   // Completion event from the bank
   input  logic push_valid,
   input  logic push_double,
-  input  logic [10:0] push_group,
+  input  logic [7:0] push_index,
   input  logic [4:0] push_epoch,
   input  logic [63:0] push_mask,
 
   // Head toward the release engines
   output logic head_valid,
-  output logic [10:0] head_group,
+  output logic [7:0] head_index,
   output logic [4:0] head_epoch,
   output logic [63:0] head_mask,
   output logic [3:0] head_done,
@@ -47,7 +47,7 @@ module brs_completion_queue #(
   end
 
   // Entries
-  localparam int ENTRY_WIDTH = 81;
+  localparam int ENTRY_WIDTH = 78;
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
@@ -68,7 +68,7 @@ module brs_completion_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= {push_double, push_epoch, push_group, push_mask};
+      stored <= {push_double, push_epoch, push_index, push_mask};
       stored_skip <= push_skip;
     end
 
@@ -82,9 +82,9 @@ module brs_completion_queue #(
   assign head_entry = entry[read_pointer];
   assign head_valid = count != '0;
   assign head_mask = head_entry[63:0];
-  assign head_group = head_entry[74:64];
-  assign head_epoch = head_entry[79:75];
-  assign head_double = head_entry[80];
+  assign head_index = head_entry[71:64];
+  assign head_epoch = head_entry[76:72];
+  assign head_double = head_entry[77];
 
   // Head progress. An engine finishes a single entry with its first message
   // and a double entry with its second.

@@ -14,7 +14,7 @@ module brs_release_engine #(
   input  logic [BANKS-1:0] head_valid,
   input  logic [BANKS-1:0] head_done,
   input  logic [BANKS-1:0] head_second,
-  input  logic [BANKS-1:0][10:0] head_group,
+  input  logic [BANKS-1:0][7:0] head_index,
   input  logic [BANKS-1:0][4:0] head_epoch,
   input  logic [BANKS-1:0][63:0] head_mask,
   output logic [BANKS-1:0] take,
@@ -50,12 +50,17 @@ module brs_release_engine #(
 
   assign sending = |take;
 
-  // Message
+  // Message. The queues carry the index only, and the group number is
+  // formed here from it and the bank, so that no register holds bits that
+  // are fixed per bank.
   logic [BANKS-1:0][31:0] offer;
   logic [31:0] message;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_offer
-    assign offer[b] = {head_group[b], head_epoch[b] + 5'(head_second[b]), head_mask[b][16*ENGINE +: 16]};
+    logic [10:0] group;
+
+    assign group = 11'(32'(head_index[b]) * BANKS + b);
+    assign offer[b] = {group, head_epoch[b] + 5'(head_second[b]), head_mask[b][16*ENGINE +: 16]};
   end
 
   always_comb begin

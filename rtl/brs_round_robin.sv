@@ -9,13 +9,14 @@ module brs_round_robin #(
   output logic [WIDTH-1:0] grant
 );
 
-  // Requesters above the last winner
-  logic [WIDTH-1:0] priority_mask;
+  // Requesters above the last winner. Requester 0 is never above it, so it
+  // has no priority bit.
+  logic [WIDTH-1:1] priority_mask;
   logic [WIDTH-1:0] masked_request;
   logic [WIDTH-1:0] masked_grant;
   logic [WIDTH-1:0] plain_grant;
 
-  assign masked_request = request & priority_mask;
+  assign masked_request = request & {priority_mask, 1'b0};
 
   always_comb begin
     masked_grant = '0;
@@ -38,7 +39,7 @@ module brs_round_robin #(
     if (reset) begin
       priority_mask <= '0;
     end else if (advance && (|grant)) begin
-      for (int i = 0; i < WIDTH; i++) begin
+      for (int i = 1; i < WIDTH; i++) begin
         priority_mask[i] <= |(grant & ((WIDTH'(1) << i) - WIDTH'(1)));
       end
     end

@@ -249,7 +249,7 @@ module einbeck_brs #(
   wire [BANKS-1:0] status_parked;
   wire [BANKS-1:0] event_valid;
   wire [BANKS-1:0] event_double;
-  wire [BANKS-1:0][10:0] event_group;
+  wire [BANKS-1:0][7:0] event_index;
   wire [BANKS-1:0][4:0] event_epoch;
   wire [BANKS-1:0][63:0] event_mask;
 
@@ -262,10 +262,7 @@ module einbeck_brs #(
       assign bank_reset = reset_south;
     end
 
-    brs_bank #(
-      .BANKS   (BANKS),
-      .BANK_ID (b)
-    ) u_bank (
+    brs_bank u_bank (
       .clk                (core_clk),
       .reset              (bank_reset),
       .scan_en            (scan_en),
@@ -288,7 +285,7 @@ module einbeck_brs #(
       .reservation_return (bank_reservation_return[b]),
       .event_valid        (event_valid[b]),
       .event_double       (event_double[b]),
-      .event_group        (event_group[b]),
+      .event_index        (event_index[b]),
       .event_epoch        (event_epoch[b]),
       .event_mask         (event_mask[b]),
       .config_done        (bank_config_done[b]),
@@ -318,7 +315,7 @@ module einbeck_brs #(
 
   // Completion queues
   wire [BANKS-1:0] head_valid;
-  wire [BANKS-1:0][10:0] head_group;
+  wire [BANKS-1:0][7:0] head_index;
   wire [BANKS-1:0][4:0] head_epoch;
   wire [BANKS-1:0][63:0] head_mask;
   wire [BANKS-1:0][3:0] head_done;
@@ -340,11 +337,11 @@ module einbeck_brs #(
       .scan_en            (scan_en),
       .push_valid         (event_valid[b]),
       .push_double        (event_double[b]),
-      .push_group         (event_group[b]),
+      .push_index         (event_index[b]),
       .push_epoch         (event_epoch[b]),
       .push_mask          (event_mask[b]),
       .head_valid         (head_valid[b]),
-      .head_group         (head_group[b]),
+      .head_index         (head_index[b]),
       .head_epoch         (head_epoch[b]),
       .head_mask          (head_mask[b]),
       .head_done          (head_done[b]),
@@ -375,7 +372,7 @@ module einbeck_brs #(
       .head_valid   (head_valid),
       .head_done    (done),
       .head_second  (second),
-      .head_group   (head_group),
+      .head_index   (head_index),
       .head_epoch   (head_epoch),
       .head_mask    (head_mask),
       .take         (engine_take[e]),
