@@ -3,7 +3,7 @@
 
 PYTHON_EXE ?= python3
 
-HASH_cts := $(call flow_hash,$(HASH_place),flow/cts.tcl)
+HASH_cts := $(call flow_hash,$(HASH_place),flow/cts.tcl flow/clock_balance.tcl)
 HASH_route := $(call flow_hash,$(HASH_cts),flow/route.tcl flow/route_layers.tcl)
 HASH_eco := $(call flow_hash,$(HASH_route),flow/eco.tcl flow/eco_apply.tcl)
 HASH_finish := $(call flow_hash,$(HASH_eco),flow/finish.tcl)

@@ -27,59 +27,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
-# Registers placed far from the rest of their leaf (the stage-3 lane fields sit by the lanes,
-# 125 um from their bank) had 99 ps of clock slew at the typical corner. Sinks over 90 um
-# from their driver get a buffer of their own, placed among them. Flip-flops only: clock
-# gates and SRAMs keep the places that the tree was balanced for.
-set far_limit [expr {90 * [$block getDbUnitsPerMicron]}]
-set far_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set far_count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} continue
-    set driver_x [lindex [$driver getLocation] 0]
-    set driver_y [lindex [$driver getLocation] 1]
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-        set location [[$iterm getInst] getLocation]
-        set x [lindex $location 0]
-        set y [lindex $location 1]
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-            lappend far $iterm
-        }
-    }
-    if {[llength $far] == 0} continue
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-        set location [[$iterm getInst] getLocation]
-        incr sum_x [lindex $location 0]
-        incr sum_y [lindex $location 1]
-    }
-    set buffer [odb::dbInst_create $block $far_buffer far_clkbuf_$far_count]
-    set leaf [odb::dbNet_create $block far_clknet_$far_count]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 70 "[llength $far] sinks of [$net getName] get far_clkbuf_$far_count"
-    incr far_count
-}
 global_connect
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Gated and free branches brought to one arrival by delay buffers
+source flow/clock_balance.tcl
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -113,6 +66,42 @@ estimate_parasitics -placement
 # Tree and slack figures at each corner
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_latency -digits 1 > $reports/cts_latency.txt
+
+# Sink arrival at the slow corner by clock gate, and over all core_clk sinks
+set groups [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set pin_name [expr {[$master isBlock] ? "clk" : "CLK"}]
+    if {![$master isBlock] && (![$master isSequential] || [string match ICG* [$master getName]])} continue
+    set pin [get_pins -quiet [$inst getName]/$pin_name]
+    if {$pin eq "" || [get_full_name [get_property $pin clocks]] ne "core_clk"} continue
+    set gate free
+    set net [[$inst findITerm $pin_name] getNet]
+    for {set level 0} {$level < 24} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set gate [$driver getName]
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend groups $gate $arrival
+    dict lappend groups "all core_clk sinks" $arrival
+}
+set channel [open $reports/cts_groups.txt w]
+dict for {gate values} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $channel [format "%-60s %5d sinks  %6.1f %6.1f %6.1f ps" $gate [llength $values] \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+close $channel
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $reports/cts_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/cts_hold.txt

@@ -99,8 +99,40 @@ dict for {clock insts} $domain_flops {
     }
 }
 
+# core_clk flops in runs of one clock gate each, the runs in serpentine order of their
+# centres, so that most links of a chain join two flops of one gated branch of the tree. A
+# link between branches sees their skew and the variation on both, and needs hold repair.
+proc clock_gate_of {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return free
+}
+set gate_flops [dict create]
+foreach inst [dict get $domain_flops core_clk] {
+    dict lappend gate_flops [clock_gate_of $inst] $inst
+}
+set runs {}
+dict for {gate insts} $gate_flops {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $insts]
+    set row [expr {int([microns [expr {$sum_y / $count}]] / 40.0)}]
+    set along [expr {$row % 2 ? -[microns [expr {$sum_x / $count}]] : [microns [expr {$sum_x / $count}]]}]
+    lappend runs [list $row $along [serpentine $insts]]
+}
+set core_flops {}
+foreach run [lsort -index 0 -integer [lsort -index 1 -real $runs]] {
+    lappend core_flops {*}[lindex $run 2]
+}
+
 set chains {}
-set core_flops [serpentine [dict get $domain_flops core_clk]]
 set chain_length [expr {int(ceil([llength $core_flops] / 8.0))}]
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend chains [lrange $core_flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
