@@ -1,5 +1,5 @@
-# ECO on the routed database: setup misses, judged on extracted parasitics, mended by
-# threshold swaps that keep every cell's footprint
+# ECO on the routed database: setup and hold misses, judged on extracted parasitics, mended
+# by threshold swaps that keep every cell's footprint
 source flow/libraries.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
@@ -49,6 +49,52 @@ foreach inst [$block getInsts] {
 source flow/route_layers.tcl
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -repair_tns 100 -verbose
+
+# Hold misses that the margin at global route left: on each missing path, the data cell with
+# the most setup slack in hand is turned one flavour slower (SLVT to LVT, LVT to RVT), one cell
+# a path a round. The router gives up to 20 ps of optimism on hold (runs/hold_margin.rst),
+# which one slower cell covers on a short path.
+set slower_suffix {_SL _L _L _R}
+for {set round 1} {$round <= 8} {incr round} {
+    set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+    if {[llength $misses] == 0} break
+    # Choices first, then the swaps, since a swap retimes the design under the paths
+    set choices [dict create]
+    foreach path $misses {
+        set best ""
+        set best_slack 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+            set name [[$inst getMaster] getName]
+            set target ""
+            foreach {from to} $slower_suffix {
+                if {[string match *_ASAP7_75t$from $name]} {
+                    set target [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+                    break
+                }
+            }
+            if {$target eq "" || $target eq "NULL"} continue
+            set setup_slack [get_property $pin slack_max]
+            if {![string is double -strict $setup_slack] || $setup_slack < 25} continue
+            if {$best eq "" || $setup_slack > $best_slack} {
+                set best [list [$inst getName] [$target getName]]
+                set best_slack $setup_slack
+            }
+        }
+        if {$best ne ""} {
+            dict set choices {*}$best
+        }
+    }
+    set turned [dict size $choices]
+    dict for {name master} $choices {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    utl::info FLW 84 "eco hold round $round: [llength $misses] misses, $turned cells turned slower"
+    if {$turned == 0} break
+}
 figures $reports/eco_after.txt
 
 set swaps [open $build/eco_swaps.tcl w]

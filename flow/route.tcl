@@ -27,11 +27,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-# Extraction after detailed routing read up to 5 ps worse for setup and 18 ps worse for hold
-# than these estimates (run 5), so both are repaired with that much in hand
+# Setup reads up to 5 ps worse after extraction than here (run 5). Hold reads better here
+# than after extraction by 1 ps at the median and 9 ps at the 95th percentile of endpoints
+# near a miss (runs/hold_margin.rst), mostly on short nets, whose global routes carry half as
+# much capacitance again as their wires. Hold is repaired with 10 ps in hand, and the ECO turns
+# slower the cells of the few paths beyond it.
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
-repair_timing -hold -hold_margin 18 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -repair_tns 100 -verbose
 set_dont_use {HB*_ASAP7_75t_*}
 global_route -start_incremental
 detailed_placement
