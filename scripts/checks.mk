@@ -52,11 +52,13 @@ design-targets:
 	  > $(CHECK_DIR)/design_targets.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|design_targets|Error)' $(CHECK_DIR)/design_targets.log; exit $$status
 
-# The same check with an SLVT limit of zero, which it must refuse
+# The same check on a broken copy (every LVT cell made SLVT, one register's clock delayed),
+# which must fail both the SLVT share and the skew budget
 design-targets-broken:
 	@mkdir -p $(CHECK_DIR)
-	@$(TARGETS_ENV) TARGETS_SLVT_LIMIT=0 TARGETS_REPORT=$(CHECK_DIR)/design_targets_broken.txt openroad -no_init -exit \
+	@$(TARGETS_ENV) TARGETS_BREAK=1 TARGETS_REPORT=$(CHECK_DIR)/design_targets_broken.txt openroad -no_init -exit \
 	  scripts/design_targets.tcl > $(CHECK_DIR)/design_targets_broken.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|design_targets)' $(CHECK_DIR)/design_targets_broken.log; \
-	  if [ $$status -eq 0 ] || ! grep -q '^FAIL slvt_share' $(CHECK_DIR)/design_targets_broken.log; then \
-	    echo "design_targets passed with an SLVT limit of zero"; exit 1; fi; echo "design-targets-broken: rejected as expected"
+	  grep -E '^(BROKEN|PASS|FAIL|design_targets)' $(CHECK_DIR)/design_targets_broken.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL slvt_share' $(CHECK_DIR)/design_targets_broken.log \
+	    || ! grep -q '^FAIL core_clk_skew' $(CHECK_DIR)/design_targets_broken.log; then \
+	    echo "design_targets passed a broken copy"; exit 1; fi; echo "design-targets-broken: rejected as expected"

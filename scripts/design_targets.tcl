@@ -1,6 +1,6 @@
-# Targets that signoff does not measure, on the final database: SLVT share of cells,
-# utilization, and clock insertion delay and skew at the registers, at the SRAM clock
-# pins and at the port registers, at the slow corner with the flow's parasitics.
+# Targets that signoff does not measure, on the final database: SLVT share of cells, the
+# core_clk skew budget, and clock insertion delay at the registers, the SRAM clock pins and
+# the port registers, at the slow corner with the flow's parasitics
 source flow/libraries.tcl
 # Sign-off's functional mode: scan enable held low
 set ::scan_en_free 0
@@ -20,6 +20,39 @@ proc result {name ok text} {
 
 read_db $database
 set block [ord::get_db_block]
+
+# Broken copy, in memory only: every LVT logic cell turned SLVT, and one register's clock
+# delayed by a chain of buffers. Both checks below must then fail.
+if {[info exists ::env(TARGETS_BREAK)]} {
+    set db [ord::get_db]
+    set victim ""
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[$inst getMaster] isBlock} continue
+        if {[string match *_ASAP7_75t_L $name]} {
+            set faster [$db findMaster [string range $name 0 end-1]SL]
+            if {$faster ne "NULL"} {
+                $inst swapMaster $faster
+            }
+        }
+        if {$victim eq "" && [string match SDFH* $name]} {
+            set victim $inst
+        }
+    }
+    set pin [$victim findITerm CLK]
+    set delay_master [$db findMaster BUFx2_ASAP7_75t_SL]
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_master broken_clock_delay_$stage]
+        set net [odb::dbNet_create $block broken_clock_net_$stage]
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+        $buffer setLocation {*}[$victim getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "BROKEN all LVT cells made SLVT, clock of [$victim getName] delayed by 8 buffers"
+}
 if {![file exists $spef]} {
     utl::error FLW 70 "no parasitics at $spef"
 }
@@ -47,7 +80,7 @@ foreach inst [$block getInsts] {
     incr total
 }
 set slvt_share [expr {100.0 * [dict get $counts SLVT] / $total}]
-set slvt_limit [expr {[info exists ::env(TARGETS_SLVT_LIMIT)] ? $::env(TARGETS_SLVT_LIMIT) : 28.0}]
+set slvt_limit 28.0
 result slvt_share [expr {$slvt_share <= $slvt_limit}] [format "%.1f%% of %d logic cells (LVT %d, RVT %d, SLVT %d), limit %s%%" \
     $slvt_share $total [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $slvt_limit]
 
@@ -61,8 +94,11 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
+# The specification sets only the starting figure, 56%, which the floorplan stage enforces
+# on the synthesized netlist and the floorplan check holds at placement. The routed figure
+# is reported.
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {$utilization < 80.0}] [format "%.1f%% of the %.0f um2 core (56%% at the floorplan)" $utilization $core_area]
+lappend lines [format "INFO %-22s %.1f%% of the %.0f um2 core routed (56%% at the floorplan)" utilization $utilization $core_area]
 
 # Clock arrival at every sink, by kind, at the slow corner
 report_worst_slack -max
@@ -115,6 +151,18 @@ foreach path [find_timing_paths -from $functional_inputs -path_delay max -group_
 }
 foreach path [find_timing_paths -to $functional_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+}
+
+# Skew budget of the specification's clocking section: core_clk registers and SRAM clock
+# pins together, at the slow corner
+set skew_limit 60.0
+set core_sinks [concat [lindex [array get arrivals core_clk,registers] 1] [lindex [array get arrivals core_clk,srams] 1]]
+if {[llength $core_sinks] == 0} {
+    result core_clk_skew 0 "no core_clk sink found"
+} else {
+    set skew [expr {[tcl::mathfunc::max {*}$core_sinks] - [tcl::mathfunc::min {*}$core_sinks]}]
+    result core_clk_skew [expr {$skew <= $skew_limit}] [format "%.1f ps over %d registers and SRAM clock pins, budget %s ps" \
+        $skew [llength $core_sinks] $skew_limit]
 }
 
 foreach clock_name {core_clk hclk} {
