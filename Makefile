@@ -16,15 +16,17 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # CI: function checks, the flow through global placement, early sign-off and our own floorplan check
+CI_OUT ?= build/signoff
 ci: ci-function flow-ci ci-early check-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_function
 
 ci-early: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/global_place.odb -j $(THREADS) --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb -j $(THREADS) --out $(CI_OUT)/ci_early
 
 # IR feed points at the bump sites, from the flow's power grid; the result is committed
 power-sources: $(FLOW_BUILD)/pdn.odb
@@ -32,8 +34,10 @@ power-sources: $(FLOW_BUILD)/pdn.odb
 
 # Whole sign-off: the design rebuilt to GDS, every signoff check, then our own checks.
 # Each step runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan-sim four-state-sim design-targets NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status

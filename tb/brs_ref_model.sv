@@ -40,6 +40,8 @@ package brs_ref_model;
     logic parked;
     logic known;
     logic has_event;
+    logic writes_bitmap;
+    logic writes_state;
     completion_t event_entry;
   } outcome_t;
 
@@ -117,6 +119,7 @@ package brs_ref_model;
 
     if ((previous.mask & port_bit) == 64'd0) begin
       step.outcome.result = NON_MEMBER;
+      step.outcome.writes_state = 1'b1;
       step.state.non_member_flag = 1'b1;
       return step;
     end
@@ -127,6 +130,7 @@ package brs_ref_model;
         return step;
       end
       step.outcome.result = ACK;
+      step.outcome.writes_bitmap = 1'b1;
       merged = previous.current_slot | port_bit;
       if (merged != previous.mask) begin
         step.state.current_slot = merged;
@@ -135,6 +139,7 @@ package brs_ref_model;
 
       // Completion, and a second one when the parked slot is already full
       step.outcome.completed = 1'b1;
+      step.outcome.writes_state = 1'b1;
       step.outcome.has_event = 1'b1;
       step.outcome.event_entry.group = flit_group(flit);
       step.outcome.event_entry.epoch = previous.epoch;
@@ -157,12 +162,14 @@ package brs_ref_model;
       end
       step.outcome.result = ACK;
       step.outcome.parked = 1'b1;
+      step.outcome.writes_bitmap = 1'b1;
       step.state.next_slot = previous.next_slot | port_bit;
       return step;
     end
 
     if (distance < 16'h8000) begin
       step.outcome.result = RETRY;
+      step.outcome.writes_state = 1'b1;
       step.state.retry_flag = 1'b1;
       return step;
     end

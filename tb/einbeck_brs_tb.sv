@@ -256,12 +256,318 @@ module einbeck_brs_tb;
     end
   endfunction
 
+  // SRAM writes, as the macro models log them. Each write must belong to a turn that writes that word
+  // back: an arrival read at edge r writes at r+3 or r+4 and only once, a MASK_HI or STATE write during
+  // its transfer. After a core reset the clear sweep writes zeros to every bitmap and state word.
+  localparam int MACROS = 3;
+  localparam int MACRO_STATE = 0;
+  localparam int MACRO_BITMAP = 1;
+  localparam int MACRO_MASK = 2;
+
+  typedef struct {
+    int macro;
+    int bank;
+    longint edge_number;
+    int address;
+    logic [127:0] word;
+    bit claimed;
+  } macro_write_t;
+
+  // A configuration write's turn, from the edge its transfer is taken until a few edges after it ends
+  typedef struct {
+    int bank;
+    int index;
+    int register_number;
+    logic [31:0] data;
+    bit [MACROS-1:0] macros;
+    bit [MACROS-1:0] written;
+    longint written_edge;
+    longint opened;
+    longint closes;
+    bit required;
+  } turn_claim_t;
+
+  // An arrival's write-back of one word, claimed once its edges are logged
+  typedef struct {
+    int macro;
+    int group;
+    longint read_edge;
+    bit required;
+    bit check_word;
+    logic [127:0] word;
+    string what;
+  } writeback_t;
+
+  typedef enum {WRITES_IN_RESET, WRITES_IN_SWEEP, WRITES_CHECKED} write_phase_t;
+
+  macro_write_t macro_writes [$];
+  writeback_t writebacks [$];
+  turn_claim_t turn_claims [int];
+  int next_claim = 0;
+  write_phase_t write_phase = WRITES_IN_RESET;
+  bit sweep_written [2][BANKS][256];
+  longint macro_write_count = 0;
+
+  function automatic string macro_name(int macro);
+    case (macro)
+      MACRO_BITMAP: return "bitmap";
+      MACRO_STATE: return "state";
+      default: return "mask";
+    endcase
+  endfunction
+
+  // The bank of a macro instance, from its name (g_bank[N] in the RTL and in the netlists alike)
+  function automatic int bank_of_instance(string name);
+    int value;
+    for (int position = 0; position + 7 < name.len(); position++) begin
+      if (name.substr(position, position + 6) == "g_bank[") begin
+        value = 0;
+        for (int digit = position + 7; digit < name.len() && name[digit] != "]"; digit++) begin
+          value = value * 10 + (name[digit] - "0");
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Writes of one edge. Those in a core reset are not judged, those of the sweep must be zeros. The
+  // state word goes first, so that a configuration turn is told by its state word.
+  function automatic void take_macro_writes(longint edge_number);
+    macro_write_t entry;
+    macro_write_t taken [$];
+    foreach (sram_write_log::writes[position]) begin
+      entry.bank = bank_of_instance(sram_write_log::writes[position].instance_name);
+      entry.macro = sram_write_log::writes[position].bits == 32 ? MACRO_STATE
+                    : (sram_write_log::writes[position].bits == 128 ? MACRO_BITMAP : MACRO_MASK);
+      entry.edge_number = edge_number;
+      entry.address = sram_write_log::writes[position].address;
+      entry.word = sram_write_log::writes[position].word;
+      entry.claimed = write_phase != WRITES_CHECKED;
+      if (entry.bank < 0 || entry.bank >= BANKS) begin
+        fail($sformatf("SRAM write log: no bank in the instance name %s", sram_write_log::writes[position].instance_name));
+      end else if (write_phase == WRITES_IN_SWEEP) begin
+        if (entry.macro == MACRO_MASK || entry.word !== 128'd0) begin
+          fail($sformatf("bank %0d %s SRAM written with %h at index %0d during the clear sweep", entry.bank,
+                         macro_name(entry.macro), entry.word, entry.address));
+        end else begin
+          sweep_written[entry.macro][entry.bank][entry.address] = 1'b1;
+        end
+      end
+      if (entry.macro == MACRO_STATE) begin
+        taken.push_front(entry);
+      end else begin
+        taken.push_back(entry);
+      end
+    end
+    sram_write_log::writes.delete();
+    foreach (taken[position]) begin
+      macro_writes.push_back(taken[position]);
+      macro_write_count++;
+    end
+  endfunction
+
+  function automatic void sweep_begin();
+    write_phase = WRITES_IN_SWEEP;
+    for (int macro = 0; macro < 2; macro++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int index = 0; index < 256; index++) begin
+          sweep_written[macro][bank][index] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void sweep_end();
+    write_phase = WRITES_CHECKED;
+    for (int macro = 0; macro < 2; macro++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int index = 0; index < 256; index++) begin
+          if (!sweep_written[macro][bank][index]) begin
+            fail($sformatf("the clear sweep left bank %0d %s word %0d unwritten", bank, macro_name(macro), index));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // One arrival's write-back of one word, at r+3 or r+4
+  function automatic void claim_writeback(writeback_t expected);
+    int bank;
+    int index;
+    bank = expected.group % BANKS;
+    index = expected.group / BANKS;
+    foreach (macro_writes[position]) begin
+      if (!macro_writes[position].claimed && macro_writes[position].macro == expected.macro
+          && macro_writes[position].bank == bank && macro_writes[position].address == index
+          && macro_writes[position].edge_number >= expected.read_edge + 3
+          && macro_writes[position].edge_number <= expected.read_edge + 4) begin
+        macro_writes[position].claimed = 1'b1;
+        if (expected.check_word && macro_writes[position].word !== expected.word) begin
+          fail($sformatf("bank %0d %s SRAM: %s wrote back %h, expected %h", bank, macro_name(expected.macro),
+                         expected.what, macro_writes[position].word, expected.word));
+        end
+        return;
+      end
+    end
+    if (expected.required && write_phase == WRITES_CHECKED) begin
+      fail($sformatf("bank %0d %s SRAM: %s, read at edge %0d, was not written back at edge %0d or %0d", bank,
+                     macro_name(expected.macro), expected.what, expected.read_edge, expected.read_edge + 3,
+                     expected.read_edge + 4));
+    end
+  endfunction
+
+  // The words an arrival writes back. When its order against a configuration write is undecided
+  // and both orders give its status, only a word that both orders write is required.
+  function automatic void expect_writeback(response_t response, outcome_t expected, bit undecided, outcome_t other);
+    writeback_t writeback;
+    group_state_t after;
+    writeback.group = int'(flit_group(response.flit));
+    writeback.read_edge = response.accepted + response.latency - 3;
+    writeback.check_word = !undecided;
+    writeback.what = $sformatf("the turn of %s", describe_flit(response.flit));
+    after = model.group_state[writeback.group];
+    if (expected.writes_bitmap || (undecided && other.writes_bitmap)) begin
+      writeback.macro = MACRO_BITMAP;
+      writeback.required = expected.writes_bitmap && !(undecided && !other.writes_bitmap);
+      writeback.word = {after.next_slot, after.current_slot};
+      writebacks.push_back(writeback);
+    end
+    if (expected.writes_state || (undecided && other.writes_state)) begin
+      writeback.macro = MACRO_STATE;
+      writeback.required = expected.writes_state && !(undecided && !other.writes_state);
+      writeback.word = 128'(state_word(after));
+      writebacks.push_back(writeback);
+    end
+  endfunction
+
+  // Configuration writes that take a bank turn, opened when the transfer is taken
+  function automatic int open_turn_claim(logic [14:0] address, logic [2:0] size, logic [31:0] data);
+    turn_claim_t claim;
+    int group;
+    int register_number;
+    group = int'(address[14:4]);
+    register_number = int'(address[3:2]);
+    if (size != 3'd2 || address[1:0] != 2'b00 || group >= GROUPS || (register_number != MASK_HI && register_number != STATE)) begin
+      return -1;
+    end
+    claim.bank = group % BANKS;
+    claim.index = group / BANKS;
+    claim.register_number = register_number;
+    claim.data = data;
+    claim.macros = register_number == MASK_HI ? 3'b111 : 3'b011;
+    claim.written = '0;
+    claim.written_edge = NEVER;
+    claim.opened = cycle;
+    claim.closes = NEVER;
+    claim.required = 1'b0;
+    turn_claims[next_claim] = claim;
+    next_claim++;
+    return next_claim - 1;
+  endfunction
+
+  // An OKAY write must have written every word of its turn; an ERROR or a cut write may have done so
+  function automatic void close_turn_claim(int id, bit done_okay, int linger);
+    if (id >= 0 && turn_claims.exists(id)) begin
+      turn_claims[id].closes = cycle + linger;
+      turn_claims[id].required = done_okay;
+    end
+  endfunction
+
+  function automatic logic [127:0] turn_word(turn_claim_t claim, int macro);
+    case (macro)
+      MACRO_STATE: return claim.register_number == MASK_HI ? 128'h0001_0000 : 128'({13'd0, claim.data[18:0]});
+      MACRO_MASK: return {64'd0, claim.data, 32'd0};
+      default: return 128'd0;
+    endcase
+  endfunction
+
+  // Writes that no arrival claimed go to a configuration turn of their index, or fail
+  function automatic void settle_write(macro_write_t entry);
+    int macro;
+    int bank;
+    int found;
+    int same_edge;
+    int same_word;
+    turn_claim_t claim;
+    logic [127:0] compare_mask;
+    macro = entry.macro;
+    bank = entry.bank;
+    compare_mask = macro == MACRO_MASK ? {64'd0, 32'hffff_ffff, 32'd0} : '1;
+
+    // A cut write and the next one may both be open for one index: the words of one turn go together
+    found = -1;
+    same_edge = -1;
+    same_word = -1;
+    foreach (turn_claims[id]) begin
+      if (turn_claims[id].bank == bank && turn_claims[id].index == entry.address && turn_claims[id].macros[macro]
+          && !turn_claims[id].written[macro] && turn_claims[id].opened <= entry.edge_number) begin
+        if (turn_claims[id].written_edge == entry.edge_number && same_edge < 0) begin
+          same_edge = id;
+        end else if (((entry.word ^ turn_word(turn_claims[id], macro)) & compare_mask) == 128'd0 && same_word < 0) begin
+          same_word = id;
+        end else if (found < 0) begin
+          found = id;
+        end
+      end
+    end
+    found = same_edge >= 0 ? same_edge : (same_word >= 0 ? same_word : found);
+    if (found < 0) begin
+      fail($sformatf("bank %0d %s SRAM written at edge %0d (index %0d, word %h) with no turn to write it back",
+                     bank, macro_name(macro), entry.edge_number, entry.address, entry.word));
+      return;
+    end
+    claim = turn_claims[found];
+    claim.written[macro] = 1'b1;
+    claim.written_edge = entry.edge_number;
+    turn_claims[found] = claim;
+    if (((entry.word ^ turn_word(claim, macro)) & compare_mask) != 128'd0) begin
+      fail($sformatf("bank %0d %s SRAM: a write to register %0d of index %0d wrote %h, expected %h", bank,
+                     macro_name(macro), claim.register_number, entry.address, entry.word, turn_word(claim, macro)));
+    end
+  endfunction
+
+  function automatic void settle_macro_writes(longint now);
+    macro_write_t entry;
+    int closed_claims [$];
+    foreach (writebacks[position]) begin
+      claim_writeback(writebacks[position]);
+    end
+    writebacks.delete();
+    while (macro_writes.size() > 0 && macro_writes[0].edge_number < now) begin
+      entry = macro_writes.pop_front();
+      if (!entry.claimed) begin
+        settle_write(entry);
+      end
+    end
+
+    closed_claims.delete();
+    foreach (turn_claims[id]) begin
+      if (turn_claims[id].closes < now) begin
+        closed_claims.push_back(id);
+        if (turn_claims[id].required && turn_claims[id].written != turn_claims[id].macros && write_phase == WRITES_CHECKED) begin
+          fail($sformatf("bank %0d: the write to register %0d of index %0d wrote the words %b of %b (mask, bitmap, state)",
+                         turn_claims[id].bank, turn_claims[id].register_number, turn_claims[id].index,
+                         turn_claims[id].written, turn_claims[id].macros));
+        end
+      end
+    end
+    foreach (closed_claims[position]) begin
+      turn_claims.delete(closed_claims[position]);
+    end
+  endfunction
+
   // One status against the model; a configuration write in flight may land before or after it
   function automatic void score(response_t response);
     int group;
     outcome_t earlier;
+    outcome_t later;
     outcome_t expected;
+    step_t other_order;
+    bit undecided;
     group = int'(flit_group(response.flit));
+    undecided = 1'b0;
+    later = '0;
     in_flight[group]--;
 
     if (response.status[15:4] != flit_tag(response.flit)) begin
@@ -276,6 +582,10 @@ module einbeck_brs_tb;
         earlier = model.preview_arrival(response.flit);
         if (!earlier.known || !status_matches(earlier, response.status)) begin
           apply_config(group);
+        end else begin
+          other_order = arrive(config_after[group], response.flit, model.groups);
+          later = other_order.outcome;
+          undecided = later.known && status_matches(later, response.status);
         end
       end
     end
@@ -292,6 +602,7 @@ module einbeck_brs_tb;
     if (expected.has_event) begin
       push_releases(expected.event_entry, response.accepted + 1 + response.latency);
     end
+    expect_writeback(response, expected, undecided, later);
 
     if (config_pending[group] && config_done[group] != NEVER && in_flight[group] == 0) begin
       apply_config(group);
@@ -348,6 +659,10 @@ module einbeck_brs_tb;
           first_accept[lane] = now;
         end
       end
+    end
+
+    if (write_phase == WRITES_IN_SWEEP && lanes_open()) begin
+      sweep_end();
     end
 
     // Statuses
@@ -469,6 +784,20 @@ module einbeck_brs_tb;
     end
   end
 
+  // The macro models log their writes at the rising edge, so the log of edge cycle - 1 is complete at
+  // the falling edge after it, when the statuses of that edge have been scored
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (monitoring) begin
+        take_macro_writes(cycle - 1);
+        settle_macro_writes(cycle - 1);
+      end else begin
+        sram_write_log::writes.delete();
+      end
+    end
+  end
+
   // Lane drivers: valid stays up until ready, the flit bus carries noise while idle. A fickle sender
   // may withdraw or change its flit while arr_ready is low, which the lane must ignore.
   int fickle_percent = 0;
@@ -507,11 +836,29 @@ module einbeck_brs_tb;
     end
   end
 
+  // Statuses are looked up by tag while they are logged, so a tag is drawn again while it is taken
+  function automatic bit tag_taken(logic [11:0] tag);
+    foreach (response_log[position]) begin
+      if (flit_tag(response_log[position].flit) == tag) return 1'b1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (offers[lane][position]) begin
+        if (flit_tag(offers[lane][position].flit) == tag) return 1'b1;
+      end
+      foreach (pending[lane][position]) begin
+        if (flit_tag(pending[lane][position].flit) == tag) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Offers a flit with a fresh tag, from edge start on
   function automatic void offer(int lane, logic [63:0] flit, longint start = 0);
     offer_t entry;
     entry.flit = flit;
-    entry.flit[63:52] = 12'($urandom);
+    do begin
+      entry.flit[63:52] = 12'($urandom);
+    end while (log_responses && tag_taken(entry.flit[63:52]));
     entry.start = start;
     offers[lane].push_back(entry);
   endfunction
@@ -575,6 +922,7 @@ module einbeck_brs_tb;
     @(posedge core_clk);
     core_reset_drive = cycle;
     core_down = 1'b1;
+    write_phase = WRITES_IN_RESET;
     @(negedge core_clk);
     core_rst_n = 1'b0;
   endtask
@@ -583,6 +931,7 @@ module einbeck_brs_tb;
     @(posedge core_clk);
     core_release_drive = cycle;
     core_down = 1'b0;
+    sweep_begin();
     model.clear();
     for (int lane = 0; lane < LANES; lane++) begin
       pending[lane].delete();
@@ -668,13 +1017,39 @@ module einbeck_brs_tb;
     return item;
   endfunction
 
+  // One bus process runs every list of transfers. Verilator copies a task into each of its callers,
+  // and two hundred copies of the bus sequence made the bench take minutes to compile.
+  ahb_transfer_t bus_list [$];
+  bit bus_at_falling_edge = 1'b0;
+  int bus_started = 0;
+  int bus_finished = 0;
+
+  task automatic ahb_execute(input ahb_transfer_t requests [$], output ahb_transfer_t results [$],
+                             input bit at_falling_edge = 1'b0);
+    bus_list = requests;
+    bus_at_falling_edge = at_falling_edge;
+    bus_started++;
+    wait (bus_finished == bus_started);
+    results = bus_list;
+  endtask
+
+  initial begin
+    forever begin
+      wait (bus_started != bus_finished);
+      bus_sequence(bus_list, bus_at_falling_edge);
+      bus_finished = bus_started;
+    end
+  end
+
   // Each address phase overlaps the data phase before it. The bus is driven at falling edges, the
   // first one at once when the caller is already at one. A fabric reset ends the list and leaves the
   // bus to whoever drives the reset.
-  task automatic ahb_execute(input ahb_transfer_t requests [$], output ahb_transfer_t results [$],
-                             input bit at_falling_edge = 1'b0);
+  task automatic bus_sequence(inout ahb_transfer_t results [$], input bit at_falling_edge);
     int waited;
-    results = requests;
+    int claims [$];
+    foreach (results[item]) begin
+      claims.push_back(-1);
+    end
     for (int item = 0; item <= results.size(); item++) begin
       if (item > 0 || !at_falling_edge) begin
         @(negedge hclk);
@@ -701,6 +1076,7 @@ module einbeck_brs_tb;
         if (!hresetn) begin
           for (int rest = (item > 0 ? item - 1 : 0); rest < results.size(); rest++) begin
             results[rest].aborted = 1'b1;
+            close_turn_claim(claims[rest], 1'b0, 200);
           end
           return;
         end
@@ -717,9 +1093,13 @@ module einbeck_brs_tb;
         results[item - 1].done = cycle;
         results[item - 1].waits = waited - 1;
         check_wait_states(results[item - 1]);
+        close_turn_claim(claims[item - 1], !hresp, 8);
       end
       if (item < results.size()) begin
         results[item].taken = hcycle;
+        if (results[item].write && results[item].trans[1]) begin
+          claims[item] = open_turn_claim(results[item].addr, results[item].size, results[item].wdata);
+        end
       end
     end
   endtask
@@ -2450,32 +2830,45 @@ module einbeck_brs_tb;
     end
   endtask
 
+  // Start-up, then the run named by +test=
+  string run_names [$] = '{"latency", "workload", "stepping", "hazard", "config", "core_reset", "fabric_reset",
+                           "backpressure", "classify", "cases"};
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+
   initial begin
+    int known [$];
     model = new(BANKS);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     start_up();
-    case (test_name)
-      "latency": run_latency();
-      "workload": run_workload();
-      "stepping": run_stepping();
-      "hazard": run_hazard();
-      "config": run_config();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "backpressure": run_backpressure();
-      "classify": run_classify();
-      "cases": run_cases();
-      default: fail($sformatf("no run named '%s'", test_name));
-    endcase
+    known = run_names.find_first_index(name) with (name == test_name);
+    if (known.size() == 0) begin
+      fail($sformatf("no run named '%s'", test_name));
+    end
+    run_started = 1'b1;
+    wait (run_finished);
     drain();
-    $display("%s: %0d statuses and %0d release messages checked, %0d AHB transfers", test_name, status_count,
-             release_count, transfer_count);
+    $display("%s: %0d statuses, %0d release messages and %0d SRAM writes checked, %0d AHB transfers", test_name,
+             status_count, release_count, macro_write_count, transfer_count);
     if (!failed) begin
       $display("BENCH PASS");
     end
     $finish;
   end
+
+  // Each run is a process of its own. Verilator turns a process and every task it calls into one
+  // C++ function, and a single process holding all ten runs took the compiler several minutes.
+  initial begin wait (run_started); if (test_name == "latency") begin run_latency(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "workload") begin run_workload(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "stepping") begin run_stepping(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "hazard") begin run_hazard(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "config") begin run_config(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "core_reset") begin run_core_reset(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fabric_reset") begin run_fabric_reset(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "backpressure") begin run_backpressure(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "classify") begin run_classify(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "cases") begin run_cases(); run_finished = 1'b1; end end
 
 endmodule

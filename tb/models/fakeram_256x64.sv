@@ -1,4 +1,28 @@
 // Behavioural model of the kit macro fakeram_256x64, with writes that replace the word
+`ifndef SRAM_WRITE_LOG
+`define SRAM_WRITE_LOG
+// Writes of every macro model, for the testbench to check. The guard lets any of the models come first.
+package sram_write_log;
+  typedef struct {
+    string instance_name;
+    int bits;
+    int address;
+    logic [127:0] word;
+  } write_t;
+
+  write_t writes [$];
+
+  function automatic void note(string instance_name, int bits, int address, logic [127:0] word);
+    write_t entry;
+    entry.instance_name = instance_name;
+    entry.bits = bits;
+    entry.address = address;
+    entry.word = word;
+    writes.push_back(entry);
+  endfunction
+endpackage
+`endif
+
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -32,6 +56,7 @@ module fakeram_256x64 (
         end
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
+        sram_write_log::note($sformatf("%m"), BITS, int'(addr_in), 128'(wd_in));
       end
       rd_out <= mem[addr_in];
     end else begin
