@@ -1,0 +1,123 @@
+# Hand-off views of the signed-off block, from the flow's final database in FLOW_BUILD and
+# sign-off's parasitics, with our own check of them. Included after flow/flow.mk.
+
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_PARASITICS ?= build/signoff/einbeck_brs/parasitics
+HANDOFF_THREADS ?= 1
+HANDOFF_CORNERS := SS TT FF
+# The flow's outputs are named by their absolute paths, so that make takes them as they stand
+# and never calls the flow's own rules for them
+HANDOFF_DB := $(abspath $(FLOW_BUILD)/final.odb)
+HANDOFF_GDS := $(abspath $(FLOW_BUILD)/final.gds)
+HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
+HANDOFF_CHECK := $(HANDOFF_BUILD)/check
+HANDOFF_OPENROAD := openroad -no_init -exit -threads $(HANDOFF_THREADS)
+HANDOFF_CONSTRAINTS := constraints/func.sdc constraints/crossings.sdc
+HANDOFF_TT_KIT := $(filter-out %250407.lib.gz,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*))
+
+# The kit's Liberty of a corner, the macros' typical view included; TT from a copy unpacked here.
+# The first library read sets the session's units (ps and fF), so the macros' come last.
+handoff_libs = $$(echo $(if $(filter TT,$(1)),$(HANDOFF_BUILD)/lib/*_TT_*.lib,$(FLOW_LIB)/asap7sc7p5t_*_$(1)_nldm_*.lib) $(FLOW_LIB)/fakeram*.lib)
+handoff_drivers = $$(echo $(if $(filter TT,$(1)),$(HANDOFF_BUILD)/lib,$(FLOW_LIB))/asap7sc7p5t_INVBUF_*_$(1)_nldm_*.lib)
+HANDOFF_ENV = HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_DB=$(HANDOFF_DB)
+
+HANDOFF_SMALL := $(addprefix $(HANDOFF_BUILD)/,einbeck_brs.lef einbeck_brs_pins.txt einbeck_brs.sdc \
+                   $(foreach corner,$(HANDOFF_CORNERS),einbeck_brs_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF_SMALL) $(addprefix $(HANDOFF_BUILD)/,einbeck_brs.gds einbeck_brs.v einbeck_brs_physical.v \
+                   $(foreach corner,$(HANDOFF_CORNERS),einbeck_brs_$(corner).spef))
+HANDOFF_FLAT := $(HANDOFF_CHECK)/database.tsv $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).tsv)
+
+.PHONY: handoff handoff-views handoff-check handoff-check-broken handoff-record
+
+handoff: handoff-check
+handoff-views: $(HANDOFF_VIEWS)
+
+# A session's log in HANDOFF_LOGS, its end shown when it fails
+define handoff_session
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: $(1)"
+	@$(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+endef
+
+$(HANDOFF_BUILD)/lib/done:
+	mkdir -p $(HANDOFF_BUILD)/lib
+	for lib in $(HANDOFF_TT_KIT); do \
+	  case $$lib in *.gz) gunzip -c $$lib > $(HANDOFF_BUILD)/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(HANDOFF_BUILD)/lib/ ;; esac; \
+	done
+	touch $@
+
+# Timing model of each corner: derated delays, then the model from them
+.PRECIOUS: $(HANDOFF_BUILD)/work/%/derated.sdf
+$(HANDOFF_BUILD)/work/%/derated.sdf: $(HANDOFF_DB) $(HANDOFF_PARASITICS)/%.spef flow/handoff_delays.tcl $(HANDOFF_CONSTRAINTS) \
+                                     | $(HANDOFF_BUILD)/lib/done
+	$(call handoff_session,delays_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
+	  HANDOFF_LIBS="$(call handoff_libs,$*)" $(HANDOFF_OPENROAD) flow/handoff_delays.tcl)
+
+$(HANDOFF_BUILD)/einbeck_brs_%.lib: $(HANDOFF_BUILD)/work/%/derated.sdf flow/handoff_model.tcl
+	$(call handoff_session,model_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
+	  HANDOFF_LIBS="$(call handoff_libs,$*)" $(HANDOFF_OPENROAD) flow/handoff_model.tcl)
+
+# Abstract, pin order, netlists and the plain port constraints, from one session
+$(HANDOFF_BUILD)/work/views.done: $(HANDOFF_DB) flow/handoff_views.tcl $(HANDOFF_CONSTRAINTS)
+	$(call handoff_session,views,$(HANDOFF_ENV) HANDOFF_LIBS="$(call handoff_libs,SS)" $(HANDOFF_OPENROAD) flow/handoff_views.tcl)
+	touch $@
+
+$(addprefix $(HANDOFF_BUILD)/,einbeck_brs.lef einbeck_brs_pins.txt einbeck_brs.v einbeck_brs_physical.v): $(HANDOFF_BUILD)/work/views.done
+	@test -f $@ || { echo "$@ missing: remove $< and run again"; exit 1; }
+
+$(HANDOFF_BUILD)/einbeck_brs.sdc: $(HANDOFF_BUILD)/work/views.done flow/handoff_sdc.py
+	$(PYTHON_EXE) flow/handoff_sdc.py $(HANDOFF_BUILD)/work/plain.sdc $@
+
+# The layout with fill and sign-off's parasitics, as they are
+$(HANDOFF_BUILD)/einbeck_brs.gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_BUILD)
+	cp $< $@
+
+$(HANDOFF_BUILD)/einbeck_brs_%.spef: $(HANDOFF_PARASITICS)/%.spef
+	@mkdir -p $(HANDOFF_BUILD)
+	cp $< $@
+
+# Our own check: the flat block's port timing at each corner and the database's pins, then
+# the views against them
+$(HANDOFF_CHECK)/flat_%.tsv: $(HANDOFF_DB) $(HANDOFF_PARASITICS)/%.spef scripts/check_handoff_timing.tcl $(HANDOFF_CONSTRAINTS) \
+                             | $(HANDOFF_BUILD)/lib/done
+	@mkdir -p $(HANDOFF_CHECK)
+	$(call handoff_session,flat_$*,CHECK_SESSION=flat CHECK_CORNER=$* CHECK_DB=$(HANDOFF_DB) \
+	  CHECK_SPEF=$(HANDOFF_PARASITICS)/$*.spef CHECK_LIBS="$(call handoff_libs,$*)" CHECK_FIGURES=$@ \
+	  CHECK_CONSTRAINTS=$(HANDOFF_CHECK)/flat_$*.sdc $(HANDOFF_OPENROAD) scripts/check_handoff_timing.tcl)
+
+$(HANDOFF_CHECK)/database.tsv: $(HANDOFF_DB) scripts/check_handoff_db.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	$(call handoff_session,database,CHECK_DB=$(HANDOFF_DB) CHECK_DATABASE=$@ $(HANDOFF_OPENROAD) scripts/check_handoff_db.tcl)
+
+HANDOFF_CHECK_RUN = $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF_BUILD) --flat $(HANDOFF_CHECK) \
+  --flow-build $(FLOW_BUILD) --parasitics $(HANDOFF_PARASITICS) --tech-lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  --driver-libs "$(call handoff_drivers,SS)" "$(call handoff_drivers,TT)" "$(call handoff_drivers,FF)"
+
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
+	@$(HANDOFF_CHECK_RUN) --work $(HANDOFF_CHECK)/views > $(HANDOFF_CHECK)/check.txt 2>&1; status=$$?; \
+	  cat $(HANDOFF_CHECK)/check.txt; exit $$status
+
+# Each case breaks a copy of one view, and the check must reject it with the lines named here
+handoff-check-broken: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
+	@status=0; for case in liberty lef pins gds sdc; do \
+	  case $$case in \
+	    liberty) expected="timing SS" ;; \
+	    lef) expected="lef against database,pin sides" ;; \
+	    pins) expected="pin order against lef" ;; \
+	    gds) expected="gds pins against lef" ;; \
+	    sdc) expected="sdc against functional constraints" ;; \
+	  esac; \
+	  report=$(HANDOFF_CHECK)/broken_$$case.txt; \
+	  $(HANDOFF_CHECK_RUN) --work $(HANDOFF_CHECK)/broken_$$case --break $$case > $$report 2>&1; result=$$?; \
+	  grep -E '^(BROKEN|FAIL)' $$report; missing=0; \
+	  IFS=,; for line in $$expected; do grep -q "^FAIL $$line" $$report || { echo "missing: FAIL $$line"; missing=1; }; done; unset IFS; \
+	  if [ $$result -ne 1 ] || [ $$missing -ne 0 ]; then \
+	    echo "handoff-check-broken: the broken $$case was not rejected as expected"; status=1; \
+	  else echo "handoff-check-broken: broken $$case rejected as expected"; fi; \
+	done; exit $$status
+
+# The small views, committed and held to the rebuild by sign-off
+handoff-record: $(HANDOFF_SMALL)
+	mkdir -p handoff
+	cp $(HANDOFF_SMALL) handoff/
