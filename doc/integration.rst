@@ -1,145 +1,542 @@
-===============================
+=============================
 einbeck-brs integration notes
-===============================
+=============================
 
-einbeck-brs is one barrier reduction slice of the switch. It sits between the
-ingress crossbar (west), the multicast replication (east) and the fabric's
-AHB-Lite interconnect (south). The switch die carries eight of them. These notes
-give what the switch top must provide and what it receives. Port timing and
-behaviour are specified in "einbeck-brs interface".
+einbeck-brs is one barrier reduction slice of the 64-port switch, delivered as
+one flat hard macro, ``einbeck_brs``, in ASAP7 at 1.1 GHz. It takes arrivals
+from the ingress crossbar on its west edge, sends release messages to the
+multicast replication from its east edge, and is configured over the fabric's
+AHB-Lite interconnect on its south edge. The switch top places eight copies,
+each serving 2,048 barrier groups. These notes give what the top must provide
+around each copy and what it receives. The behaviour at the ports is specified
+in "einbeck-brs interface".
+
+Figures marked run 6 come from the latest whole sign-off and will be replaced by
+those of the release run. Every SRAM has a typical view only, so each figure
+that rests on SRAM timing or SRAM power is marked as an estimate.
+
+Outline
+=======
+
+The outline is frozen. Positions in these notes are in um from the lower left
+corner of the die, with the block placed R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 228.312 x 198.720 um (45,370 um²)
+   * - core
+     - 226.152 x 196.560 um, inset 1.08 um (four rows) on every side
+   * - bank rows
+     - 84.0 um tall, along the north and south core edges
+   * - spine
+     - 28.56 um, across the middle
+   * - west and east zones
+     - 24.08 um each
+   * - bank-unit pitch
+     - 44.496 um
+
+The north bank row holds banks 0 to 3 and the south row banks 4 to 7, west to
+east, and their SRAMs reach the core edge. The west zone holds the four ingress
+lanes and, in its south-west corner, the AHB slave. The east zone holds the
+completion queues and the release engines. Everything the block draws lies
+inside the die outline, and the pins end on its boundary. The margin between
+core and die keeps the outer rails and their vias inside.
 
 Pins
 ====
 
-Pins are on the die boundary. Within each list the first pin is nearest the
-north end (west and east edges) or the west end (south edge), and the pins are
-spread evenly over the stretch given.
+Every signal pin is a rectangle on the die boundary. West and east pins are on
+M4, 0.192 um deep and 0.024 um wide. North and south pins are on M7, 0.032 um
+wide and 0.192 um deep. The pins of an edge are spaced evenly and centred on
+their stretch. The pin list among the hand-off views gives the centre of every
+pin and is the reference. The positions below are read from run 6's layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 30 48
+   :widths: 9 8 7 22 14 40
 
    * - edge
      - layer
-     - stretch
+     - pins
+     - first to last centre
+     - spacing
      - order
    * - west
      - M4
-     - the whole edge, 2 um from each corner
-     - for lane 0, then lanes 1, 2 and 3: ``arr_valid[l]``, ``arr_ready[l]``,
-       ``arr_flit[64l]`` to ``arr_flit[64l+63]``, ``rsp_valid[l]``,
-       ``rsp_status[16l]`` to ``rsp_status[16l+15]``
+     - 332
+     - y = 194.700 to 4.044
+     - 0.576 um
+     - lanes 0 to 3 from the north end. For lane l, ``arr_valid[l]``,
+       ``arr_ready[l]``, ``arr_flit[64l]`` to ``arr_flit[64l+63]``,
+       ``rsp_valid[l]``, ``rsp_status[16l]`` to ``rsp_status[16l+15]``.
    * - east
      - M4
-     - the whole edge, 2 um from each corner
-     - for engine 0, then engines 1, 2 and 3: ``rel_valid[e]``,
-       ``rel_credit[e]``, ``rel_msg[32e]`` to ``rel_msg[32e+31]``
+     - 136
+     - y = 193.308 to 5.388
+     - 1.392 um
+     - engines 0 to 3 from the north end. For engine e, ``rel_valid[e]``,
+       ``rel_credit[e]``, ``rel_msg[32e]`` to ``rel_msg[32e+31]``.
    * - south
-     - M5
-     - under the west zone, from 2 um to the zone's east end
-     - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``, ``hreadyout``,
-       ``hresp``, ``htrans[0:1]``, ``hsize[0:2]``, ``haddr[0:14]``,
-       ``hwdata[0:31]``, ``hrdata[0:31]``, ``scan_en``, then ``scan_in[c]``
-       and ``scan_out[c]`` for c = 0 to 8
+     - M7
+     - 110
+     - x = 6.160 to 20.112
+     - 0.128 um
+     - from the west, ``hclk``, ``hresetn``, ``hsel``, ``hwrite``,
+       ``hready``, ``hreadyout``, ``hresp``, ``htrans[0]`` to ``htrans[1]``,
+       ``hsize[0]`` to ``hsize[2]``, ``haddr[0]`` to ``haddr[14]``,
+       ``hwdata[0]`` to ``hwdata[31]``, ``hrdata[0]`` to ``hrdata[31]``,
+       ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` for c = 0 to 8
    * - north
-     - M5
-     - within 1 um of the centre of the bank channel nearest the die centre
+     - M7
+     - 2
+     - x = 90.896 and 92.880
+     - 1.984 um
      - ``core_clk``, ``core_rst_n``
 
-The west edge carries 332 pins, the east edge 136 and the south edge 110.
+Ingress lane l and release engine l take about the same quarter of the height
+on their two edges.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-``core_clk`` runs at 1.1 GHz and ``hclk`` at 500 MHz. They are asynchronous to
-each other, and both must run while either reset is asserted. Both resets are
-synchronous to their own clocks and active low. One edge sampled low is a full
-reset of the domain. ``hresetn`` may be released on any hclk edge, and the slave
-takes a transfer in the first cycle after it.
+   * - lane or engine
+     - west pins (y)
+     - east pins (y)
+   * - 0
+     - 194.700 to 147.468
+     - 193.308 to 147.372
+   * - 1
+     - 146.892 to 99.660
+     - 145.980 to 100.044
+   * - 2
+     - 99.084 to 51.852
+     - 98.652 to 52.716
+   * - 3
+     - 51.276 to 4.044
+     - 51.324 to 5.388
 
-After ``core_rst_n`` is released the block clears its group state, which takes
-258 cycles, and then raises ``arr_ready``. Every group is then disabled, so the
-masks and states must be written again (a MASK_HI or STATE write enables a
-group). The masks themselves survive a core reset. After power-up they are
-undefined, so every group needs a MASK_HI write before a STATE write enables
-it.
+The south pins lie under the west zone, next to the AHB slave. ``core_clk`` and
+``core_rst_n`` sit at the mouth of bank 1's channel (centre x = 91.908), because
+the centre of the north edge lies between two abutting SRAMs.
 
-Downstream multicast replication
-================================
+The pins are on the kit's standard track grid counted from the block's origin,
+with M4 tracks every 0.048 um from y = 0.012 and M7 tracks every 0.064 um from
+x = 0.016. An origin on a multiple of 0.192 um in x and y therefore keeps every
+pin on the top's tracks of the same grid.
 
-The downstream must be reset with ``core_rst_n``, because a core reset restarts
-every engine with full credits. It must return no credit for a message it took
-before the reset. A credit beyond the count sets a sticky error flag in STATUS.
+Clocks
+======
 
-The engines' credit counters start at the parameter ``RELEASE_CREDITS``, 8,
-which must equal the downstream's buffer depth per engine. To keep one message
-per cycle on an engine the downstream must return each credit within five
-cycles of taking its message. A deeper downstream buffer can be used by raising
-the parameter.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 12 44
+
+   * - clock
+     - pin
+     - functional period
+     - shift period
+     - mean arrival at the registers, SS / TT / FF (run 6)
+   * - ``core_clk``
+     - north
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - 362 / 269 / 216 ps after the pin
+   * - ``hclk``
+     - south
+     - 2,000 ps (500 MHz)
+     - 10 ns
+     - 73 / 54 / 43 ps after the pin
+
+The two clocks are asynchronous to each other. The block crosses between them
+only through its own handshake synchronizers (see "einbeck-brs specification",
+section Clocks), so the top needs no phase or frequency relation between them.
+No clock is divided or generated inside. The block's constraints allow 30 ps
+setup and 8 ps hold uncertainty on each clock, and the jitter of the top's
+clocks must fit within them.
+
+The block builds its own tree from each clock pin. The top must balance its
+registers on port paths against the mean arrival above, not against the clock
+pin. A top tree that ends at the pin leaves up to 362 ps (SS) of skew to the
+block's registers. The Liberty views give port timing from the clock pin with
+this delay included.
+
+Both clocks must run while either reset is asserted. The wait of 16 hclk cycles
+after a fabric reset (see Resets) holds for a ``core_clk`` period of up to
+2.5 ns.
+
+Port timing
+===========
+
+Every input goes straight into a register, except the clocks, the resets and
+``scan_en``, and every output comes straight from one. The table splits each
+period between the top and the block. The top's share is the input or output
+delay in the block's constraints, counted from the mean clock arrival at the
+block's registers. The block's share is the rest of the period after the 30 ps
+setup uncertainty, and run 6 meets it at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 12 14 14 14
+
+   * - ports
+     - dir
+     - clock
+     - top's share
+     - top (ps)
+     - block (ps)
+   * - ``arr_valid``, ``arr_flit``
+     - in
+     - core_clk
+     - 45%
+     - 409
+     - 470
+   * - ``arr_ready``, ``rsp_valid``, ``rsp_status``
+     - out
+     - core_clk
+     - 45%
+     - 409
+     - 470
+   * - ``rel_credit``
+     - in
+     - core_clk
+     - 50%
+     - 454.5
+     - 424.5
+   * - ``rel_valid``, ``rel_msg``
+     - out
+     - core_clk
+     - 50%
+     - 454.5
+     - 424.5
+   * - ``core_rst_n``, ``scan_in[0]`` to ``scan_in[7]``
+     - in
+     - core_clk
+     - 40%
+     - 363.6
+     - 515.4
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - out
+     - core_clk
+     - 40%
+     - 363.6
+     - 515.4
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, ``scan_in[8]``
+     - in
+     - hclk
+     - 40%
+     - 800
+     - 1,170
+   * - ``hreadyout``, ``hresp``, ``hrdata``, ``scan_out[8]``
+     - out
+     - hclk
+     - 40%
+     - 800
+     - 1,170
+
+In shift mode every port gives the top 40% of the 10 ns period (4,000 ps) and
+the block 5,970 ps.
+
+For example, at SS a flit bit must reach its pin at most 409 ps after the
+core_clk edge reaches the block's registers, which is 362 + 409 = 771 ps after
+the edge at the block's clock pin (run 6).
+
+The minimum delays are zero. An input may therefore change no earlier than the
+mean clock arrival, and an output may change from that arrival on, so the top
+meets hold on its own side of each port. At FF, for example, a flit bit must not
+change until 216 ps after the edge at the block's clock pin (run 6).
+
+The block was timed with a ``BUFx4_ASAP7_75t_L`` driving every input, clocks
+included, and 5 fF on every output. The top must drive each input from a buffer
+at least that strong next to the pin, and buffer each output at the pin when
+its load is larger.
+
+Resets
+======
+
+Both resets are synchronous to their own clock and active low, and the block has
+no reset synchronizer at its ports. The top must deliver each reset already
+synchronous, within the port budgets above. One edge with a reset sampled low is
+a full reset of its domain.
+
+Start-up runs as follows.
+
+1. Start both clocks and assert both resets for at least one edge of their own
+   clock. The downstream multicast replication is reset with ``core_rst_n``.
+2. Release the resets in either order. ``hresetn`` may be released on any hclk
+   edge, and the slave takes a transfer in the first cycle after it.
+3. Let E be the first edge at which ``core_rst_n`` is sampled high. The block
+   clears its group state, and ``arr_ready`` is sampled high on all four lanes
+   at edge E+259. An AHB access that needs the core is served when its address
+   phase is sampled at or after the third hclk edge after ``arr_ready`` rises.
+   One sampled earlier may end in ERROR.
+4. After power-up the masks are undefined. Every group in use must get its mask
+   (MASK_LO, then MASK_HI) before it takes arrivals. The MASK_HI write enables
+   the group at epoch 0. An arrival to a disabled group is answered NON_MEMBER.
+
+Core reset alone. Let R be the first edge at which ``core_rst_n`` is sampled
+low and E the first at which it is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edges
+     - seen at the ports
+   * - up to R+1
+     - Arrivals can still be accepted and messages still sent. Arrivals
+       accepted at R-5 or later get no status, so the ingress crossbar must not
+       wait for them.
+   * - from R+1
+     - Returned credits are ignored.
+   * - from R+2
+     - ``arr_ready``, ``rsp_valid`` and ``rel_valid`` low. Completions not yet
+       sent are lost.
+   * - E+259
+     - ``arr_ready`` high on all four lanes, as at start-up
+
+A core reset leaves every group disabled, with empty slots and epoch 0. The
+masks are kept, so a STATE write alone can enable a group again with its old
+mask. Every engine restarts with 8 credits, the credit error flags are clear and
+the staged MASK_LO is zero. The downstream must be reset with ``core_rst_n`` and
+must return no credit for a message sent before the reset. While the core is in
+reset or clearing its state, every AHB access that needs the core ends in
+ERROR, STATUS included. An access in progress when ``core_rst_n`` falls ends in
+ERROR unless the core answered first.
+
+Fabric reset alone. It returns the AHB slave to idle and touches no arrival,
+status, queue or message. While ``hresetn`` is low the slave shows
+``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` zero, ignores transfers, and
+abandons a transfer in progress without a response. A core access that was in
+progress may or may not be carried out, and a write reaches its group entirely
+or not at all. With F the first edge at which ``hresetn`` is sampled high, a
+transfer is taken at F, and one that needs the core is handed over at F+16 at
+the earliest. It ends OKAY within 36 wait states if the core is ready.
 
 Arrival and response lanes
 ==========================
 
 The status latency is fixed at 6 cycles, from the edge that accepts a flit to
-the edge that loads its status, for every bank and every lane. The response
-port has no ready, so the ingress crossbar must take a status in the cycle it
-is presented. Statuses come back in order on each lane and carry the flit's
-12-bit tag. The sources must keep each group's epochs inside the window given
-in "einbeck-brs specification", section Barrier rules. The input and output
-budgets are 45% of the core_clk period on the
-arrival and response pins and 50% on the release pins, and every one of these
-pins connects to a register inside the block behind at most a buffer.
+the edge that loads its status, for every bank and every lane. An arrival that
+waits for its bank is answered later by the cycles it waited. The response port
+has no ready, so the ingress crossbar must take a status in the cycle it is
+presented. Statuses come back in order on each lane and carry the flit's 12-bit
+tag. The sources must keep each group's epochs inside the window given in
+"einbeck-brs specification", section Barrier rules.
+
+Downstream multicast replication
+================================
+
+The engines' credit counters start at the parameter ``RELEASE_CREDITS``, 8,
+which must equal the downstream's buffer depth per engine. To keep one message
+per cycle on an engine, the downstream must return each credit within five
+cycles of taking its message. A deeper downstream buffer can be used by raising
+the parameter. A credit beyond the count sets that engine's sticky error flag in
+STATUS. The downstream must be reset with ``core_rst_n``, because a core reset
+restarts every engine with full credits.
 
 AHB-Lite
 ========
 
-The slave has no burst, protection or master lock signals and takes word
-transfers only. Every access that reaches the group state inserts wait states
-while it crosses to the core clock, at most 20 outside resets. The first such
-access after ``hresetn`` waits at least 16 hclk cycles more. Accesses while the
-core is in reset or clearing its state end in ERROR, STATUS accesses included. The input and output
-budgets are 40% of the hclk period.
-
-Scan
-====
-
-Nine chains run from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 7 shift on
-``core_clk`` and chain 8 on ``hclk``, both at 10 ns with ``scan_en`` high. The
-scan flops pass on their inverted output, so each chain inverts at every stage.
-The chain lengths come with the netlist. ``scan_en`` must be low in functional
-operation.
+Each copy decodes ``haddr[14:0]``, so it takes a 32 KB window of the fabric's
+address space, and the top decodes ``hsel`` for each copy. STATUS[11:8] reads
+the number of banks (8). The slave has no burst, protection or master lock
+signals and takes word transfers only. ``htrans[0]`` is not used, since NONSEQ
+and SEQ are taken alike. Every taken transfer has at least one wait state.
+Every access that reaches the group state inserts wait states while it crosses
+to the core clock, at most 20 outside resets.
 
 Power
 =====
 
-The block is fed on M9, where the VDD and VSS straps run vertically at the
-bank-unit pitch. The IR analysis assumes a bump over every M9 strap every 40 um
-(about 45.6 um by 40 um per rail) carrying about 10 mA. The block's static drop
-is held within 3% of the supply from those bumps, which is its own share. The
-die's drop down to the bumps belongs to the switch top.
+The block has one supply, VDD and VSS, at 0.70 V typical (0.63 V at SS and
+0.77 V at FF). Cells take it from M1 and M2 rails and the SRAMs from their M4
+stripes, joined through straps on M5, M6 and M7 to a mesh of horizontal M8 pairs
+(1.6 um straps, 10.8 um pitch) and vertical M9 pairs. The top connects to the
+M9 straps, which are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14 22
+
+   * - rail
+     - M9 strap centres (x)
+     - width
+     - length
+   * - VSS
+     - 9.676 + 22.248k for k = 0 to 9 (9.676 to 209.908)
+     - 1.6 um
+     - the core height
+   * - VDD
+     - 12.876 + 22.248k for k = 0 to 9 (12.876 to 213.108)
+     - 1.6 um
+     - the core height
+
+The pairs repeat at half the bank-unit pitch (22.248 um), with VSS 3.2 um west of
+VDD in each pair.
+
+The IR analysis takes the supply at the bump sites over the block, given as 25
+feed points per rail. They stand on every other pair, 44.496 um apart, every
+40 um along the strap. The top must feed every one of them, or the block's drop
+has to be analysed again with the top's own feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - rail
+     - x
+     - y
+   * - VDD
+     - 12.876, 57.372, 101.868, 146.364, 190.860
+     - 21.08, 61.08, 101.08, 141.08, 181.08
+   * - VSS
+     - 9.676, 54.172, 98.668, 143.164, 187.660
+     - 21.08, 61.08, 101.08, 141.08, 181.08
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - VDD
+     - VSS
+   * - static IR drop of the block from the feed points, run 6 (estimate)
+     - 2.19% (15.3 mV)
+     - 2.07% (14.5 mV)
+   * - left of the 3% for the top's grid and bumps, run 6 (estimate)
+     - 0.81% (5.7 mV)
+     - 0.93% (6.5 mV)
+
+The block's analysis holds every feed point at the ideal supply, so the top's
+drop down to each feed point adds to the block's own. The specification holds
+the block to 3% from the feed points, and where the die as a whole is held to
+3%, the top's share is the second row.
+
+The block draws 99.9 mW at TT on the sustained workload, 87.7 mW of it in the
+SRAMs (run 6, estimate). That is about 143 mA per rail, or about 5.7 mA per
+feed point on average. The SRAM powers are stated figures on a typical-only
+model, so the power and the IR drop are both estimates.
+
+Routing over the block
+======================
+
+Signals inside the block use M1 to M7, and M8 and M9 carry only its power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - layer
+     - block
+     - top over the block
+   * - M1 to M7
+     - signals, rails and straps, SRAM obstructions, pins on M4 and M7
+     - nothing
+   * - M8
+     - horizontal VDD and VSS pairs, 10.8 um pitch
+     - signals only in the 6.0 um gaps between pairs
+   * - M9
+     - vertical pairs, 22.248 um pitch, the supply pins
+     - the top's supply connection, and signals only in the 17.4 um gaps
+       between pairs
+
+The LEF's obstructions are the reference for what is open. The block's
+extraction has nothing above its own grid, and its setup slack at SS is
++0.07 ps (run 6). A top wire over the block adds coupling that the block's
+sign-off did not see, so the top should route over it only where it must.
+
+Scan
+====
+
+Nine chains run from ``scan_in[c]`` to ``scan_out[c]``. Every scan flop passes
+on its inverted output, so a chain of odd length shifts out the complement of
+what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 28 40
+
+   * - chain
+     - clock
+     - flops (run 6)
+     - shifts out
+   * - 0 to 6
+     - ``core_clk``
+     - 1,154 each
+     - its input
+   * - 7
+     - ``core_clk``
+     - 1,153
+     - the complement of its input
+   * - 8
+     - ``hclk``
+     - 115
+     - the complement of its input
+
+The flow stitches the chains after placement, so their lengths and order belong
+to one run. The flow's scan chain report of the release run lists each chain's
+flops in shift order.
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is held high. Every clock
+gate is then open and no SRAM is enabled, so the SRAM contents are neither read
+nor written. In functional operation ``scan_en`` must be held low, and
+sign-off times the functional mode with it at 0. ``scan_en`` may change only
+while both clocks are stopped, because it reaches every scan flop and clock
+gate (about 9,450 loads) and neither mode times its transitions. No settling
+time for it has been measured. Sign-off covers the functional and shift modes
+only.
 
 Hand-off views
 ==============
 
-``make views`` builds every view from a clean checkout, and none of them is
-committed.
+Every view is made by ``make handoff`` from the signed-off database of the
+flow. The views of record are built by ``make handoff`` from the release run's
+database, and the release 1.0 run record names the commit. The committed views
+name their generator in their first line. The GDS, the netlists and the SPEF are
+built only, under ``build/handoff``, and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 34 46
 
    * - view
+     - file
      - content
    * - GDS
-     - the routed layout, SRAM macros included
+     - built under ``build/handoff``
+     - the routed layout, with the standard cells as instances of the kit's
+       layouts and the 24 SRAMs as empty cells, since the kit has no layout
+       for them
    * - LEF
-     - outline, pins and routing obstructions (M1 to M7 and the M8 and M9 grid)
+     - ``handoff/einbeck_brs.lef``
+     - outline, signal pins on M4 and M7, supply pins on M9, and routing
+       obstructions
    * - Liberty
-     - a timing model of the ports at the sign-off corners, whose SRAM figures
-       rest on a typical-only model and are estimates
+     - ``handoff/einbeck_brs_ss.lib``, ``handoff/einbeck_brs_tt.lib``,
+       ``handoff/einbeck_brs_ff.lib``
+     - timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C). No port path passes through an SRAM. Any SRAM or power
+       figure in it rests on the typical-only model and is an estimate.
    * - netlist
-     - the final Verilog netlist with the scan chains stitched
+     - built under ``build/handoff``
+     - the final Verilog netlist with the scan chains stitched, once with the
+       physical cells (taps and fill) for LVS and once without them for
+       simulation and timing
    * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the functional and shift mode constraints, by clock and interface
+     - built under ``build/handoff``, one per corner
+     - extracted parasitics of the routed block at SS, TT and FF. The kit has
+       one set of RC rules, so the three carry the same wire parasitics.
+   * - integration SDC
+     - ``handoff/einbeck_brs_integration.sdc``
+     - both clocks and the port budgets under Port timing, for timing the top
+       around the Liberty model
+   * - pin list
+     - ``handoff/einbeck_brs.pins``
+     - every pin with its centre, in the order given under Pins

@@ -423,7 +423,7 @@ the state word.
 
 Completion is checked only under rule 5. When the current slot with the new bit
 equals the mask, the arrival completes epoch E. The bank pushes a completion
-event (group, E[4:0], mask), E becomes E+1, the next slot becomes the current
+event (index, E[4:0], mask), E becomes E+1, the next slot becomes the current
 slot and the next slot is cleared. The status has its completed bit set.
 
 If one port's arrivals were reordered across lanes, the promoted slot can
@@ -539,7 +539,7 @@ finds the fourth entry. QUEUE_DEPTH = 4 therefore loses no grant in the
 sustained workload while no entry waits more than 7 cycles for the engines. With completions spread one per cycle the
 engines take every entry at its first chance (w = 0). Three entries would lose
 grants in the sustained workload itself. A fifth entry would only let a bank run
-on longer while the engines are held up, at 85 flops per bank.
+on longer while the engines are held up, at 82 flops per bank.
 
 Release engines and credits
 ===========================
@@ -558,6 +558,12 @@ of one group leave every engine in epoch order. A message carries only
 epoch[4:0]. That identifies the epoch as long as a port has fewer than 32 epochs
 of one group outstanding, and the barrier rules allow it at most two (the
 current and the parked one).
+
+A queue entry holds the group's index within its bank rather than the group
+number. The engine forms the message's group field as index x BANKS + bank,
+taking the bank from the queue that the entry comes from. This keeps bits that
+are fixed per bank out of the bank and queue registers, where synthesis would
+turn them into constants.
 
 The downstream multicast replication must be reset with ``core_rst_n``. Each
 engine's credit counter therefore resets to ``RELEASE_CREDITS`` (8). It counts
@@ -858,9 +864,68 @@ Clock gates are instantiated in the RTL through ``brs_clock_gate``, with
      - 1 per lane
      - a flit leaves the skid buffer
 
+The lane field of the bank request and stage 4 registers is not gated. It
+passes through the bank without logic, so placement pulls it west toward the
+response path and far from the bank's stage gates (100 to 158 um in run 6).
+It therefore loads on every edge of ``core_clk``. The status register takes it
+only while the stage 4 valid is set, and that valid travels with the field, so
+the loads of idle cycles do no harm.
+
 Gating each SRAM clock on its idle cycles is the main power saving. An idle
 bank's macros draw no clock-pin energy, and the mask macro is clocked only on
 reads and mask commits.
+
+Clock tree
+==========
+
+``core_clk`` enters at the north edge, at the mouth of the bank channel nearest
+the centre (x = 94 um). The tree has two parts, each built by the tree builder
+from the placed design. The gate tree starts at a root buffer in the spine at the
+crossbar (about 106, 99 um), runs west and east along the spine, and turns north
+and south into each bank channel and into the two zones. Its sinks are the 100
+clock gates, and each gate has a tree of its own over its registers. The free
+tree carries the 1,339 ungated registers (configuration port, crossbar, reset
+tree and engines among them). It leaves the root through a chain of buffers to
+the spine and is clustered by location below that.
+
+Each clock gate is placed by the placer among its own registers, since its output
+net pulls it toward them and its enable toward its source. The bank gates stand in
+the bank channel, within about 60 um of most of their registers, the queue and
+engine gates in the east zone and the lane gates in the west zone. The lane field
+of a bank request, which only passes through the bank, is not gated (see Clock
+gating), so no bank gate has a register by the lanes.
+
+Balancing. The builder's trees below the gates differ in depth, from one SRAM
+clock pin to 211 stage 4 registers, and it balances them against each other and
+against the free tree only coarsely: in run 6 register arrival at the slow corner
+ran from 346 to 549 ps before repair, with every gate's own registers within about
+20 ps of each other. A balancing step after the tree (``flow/clock_balance.tcl``)
+therefore brings every register up to the arrival of the latest one at the slow
+corner. It walks the tree from the root and, at each buffer or gate, puts the delay
+that every register below still needs in front of it as a chain of small buffers
+(about 24 ps each), so that a delay shared by a branch is paid once. Registers far
+off their own leaf's arrival get a buffer of their own, and SRAM clock pins never
+do. The SRAMs are brought to 40 ps ahead of the latest register, because their
+inputs need 50 ps of hold while their address and write data keep over 140 ps of
+setup slack, and an SRAM that the tree delivers later than that stays where it is.
+Gated and free registers are thereby balanced alike, at the cost of a later mean
+arrival (about 510 ps at the slow corner against 415 ps for the builder's tree).
+
+Scan chains follow the tree. A chain joins the flops of one clock gate before
+moving on, in the order of the gates' centres, so that most links join two
+registers of one gated branch. A link between branches sees their skew and the
+variation on both clock paths. Ordered by location alone, 3,408 links needed a
+hold buffer after the tree; ordered by gate, 94 (CTS trials on run 6's placement).
+
+Skew budget. The budget for core_clk, at the slow corner with the flow's
+parasitics, is 60 ps between the earliest and the latest of the registers and
+SRAM clock pins together, which is 6.6% of the period. It is set by hold rather
+than setup: at the fast corner the delays shrink to about 60%, so 60 ps becomes
+about 35 ps, which a register-to-register path of one flop and one gate covers
+with the 8 ps of hold uncertainty. The SRAMs' advance of up to 40 ps lies inside
+the same budget. ``scripts/design_targets.tcl`` fails a design whose skew is over
+it. Port registers are held by sign-off to 5% of the period (45.5 ps) from the
+mean arrival of all registers at every corner.
 
 Floorplan
 =========
@@ -910,8 +975,8 @@ Sizes. The bank rows are one bitmap tall (84.0 um). The macro area is
   8.36 x 42.0 = 351.1 um²,
 * 2,457.8 um² per bank and 19,663 um² for eight banks.
 
-The outline is set from the first synthesis. Core area is (macro area + cell
-area) / 0.56, the starting utilization. The height follows from an aspect of
+The outline was derived once, from the first synthesis, as follows, and is now
+frozen. Core area is (macro area + cell area) / 0.56, the starting utilization. The height follows from an aspect of
 about 1.15 (inside the allowed 1.0 to 1.3) and is rounded to whole rows
 (0.27 um), and the spine takes what the two bank rows leave. A channel is at
 least 11 um, or wide enough for its bank's logic at 60% density between the
@@ -927,7 +992,11 @@ on the chains. The measured column gives the floorplan that the flow derives
 from the first synthesis (run 4 in the run table). The outline is frozen with
 the RTL at commit 574e1f7: die 228.31 x 198.72 um, core 226.15 x 196.56 um
 (44,452 um²), 56% utilization at the floorplan and 61.9% routed (run 6), and an
-aspect of 1.151.
+aspect of 1.151. From then on the floorplan stage takes the core (226.152 x
+196.56 um), the bank-unit pitch (44.496 um), the spine (28.56 um) and the zones
+(24.084 um) as fixed figures, and it stops if a netlist fills more than 56% of
+that core, if a bank's logic no longer fits its channel at 60% density, or if
+the spine and zones disagree with the core and the bank rows.
 
 .. list-table::
    :header-rows: 1
@@ -974,11 +1043,11 @@ Track budget, first estimate. A channel of 12.1 um offers about 250 M5 and
 190 M7 vertical tracks, of which the two M5 supply pairs take about 16. Near the
 spine it carries about 240 signals. Going in are the request (40 bits), the
 shared configuration data (64) and the sweep (9). Coming out are the completion
-event (82), the status (8), the configuration read data (32) and the returns.
+event (79), the status (8), the configuration read data (32) and the returns.
 The spine of 33.7 um offers about 700 M4 and 520 M6 horizontal tracks. Its
 busiest cross-section, just west of the centre, carries about 850 signals, about
 70% of them. Most of that is the completion events of the western banks on
-their way east (328) and the lane and bank requests (324).
+their way east (316) and the lane and bank requests (324).
 
 Pins. The west edge carries the four arrival and response lanes (332 pins, in
 lane order from the north end), the east edge the release lanes (136 pins), and
