@@ -32,12 +32,14 @@ ci-early: flow-ci
 power-sources: $(FLOW_BUILD)/pdn.odb
 	SOURCES_DB=$(FLOW_BUILD)/pdn.odb SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
-# Whole sign-off: the design rebuilt to GDS, every signoff check, then our own checks.
-# Each step runs even when one before it fails, and the target fails if any did.
+# Whole sign-off: the design rebuilt to GDS, the hand-off views that sign-off holds to the
+# committed ones, every signoff check, then our own checks and the check of the views. Each
+# step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
+	$(MAKE) handoff-views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k scan-sim four-state-sim design-targets NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) -k scan-sim four-state-sim design-targets handoff-check NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status

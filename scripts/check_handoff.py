@@ -536,7 +536,7 @@ def check_copies(args, results, views, database):
     if physical != database["instances"]:
         problems.append(f"physical netlist holds {physical} instances, the database {database['instances']}")
     results.check("netlists and spef", not problems,
-                  f"SPEF at {', '.join(CORNERS)} equal to sign-off's, netlist equal to the flow's, physical netlist "
+                  f"SPEF at {', '.join(CORNERS)} equal to the extraction's, netlist equal to the flow's, physical netlist "
                   f"with all {physical} instances" if not problems else "; ".join(problems))
 
 
@@ -605,7 +605,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     parser.add_argument("--flow-build", required=True, help="the flow's build folder with final.v")
-    parser.add_argument("--parasitics", required=True, help="sign-off's folder of parasitics per corner")
+    parser.add_argument("--parasitics", required=True, help="folder of the extracted parasitics per corner")
     parser.add_argument("--driver-libs", nargs=3, metavar=("SS", "TT", "FF"), required=True,
                         help="the kit's Liberty with the drivers of the integration constraints, at each corner")
     parser.add_argument("--break", dest="broken", help="check a copy with this view broken first")

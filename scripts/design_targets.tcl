@@ -84,6 +84,35 @@ set slvt_limit 28.0
 result slvt_share [expr {$slvt_share <= $slvt_limit}] [format "%.1f%% of %d logic cells (LVT %d, RVT %d, SLVT %d), limit %s%%" \
     $slvt_share $total [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $slvt_limit]
 
+# Placed cells by class, from the names that each stage gives its cells
+set classes [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock]} {
+        set class SRAM
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set class taps
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        set class fill
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_delay)_} $name]} {
+        set class "clock tree"
+    } elseif {[string match hold* $name]} {
+        set class "hold buffers"
+    } elseif {[regexp {^(place|rebuffer|split|clone|input|output|wire|max_)[0-9_]} $name] || [regexp {^(input|output)[0-9]+$} $name]} {
+        set class "repair and port buffers"
+    } else {
+        set class logic
+    }
+    dict incr classes $class
+}
+set listed {}
+foreach class {logic "clock tree" "hold buffers" "repair and port buffers" taps fill SRAM} {
+    set count [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
+    lappend listed "$class $count"
+}
+lappend lines [format "INFO %-22s %s" "placed cells" [join $listed ", "]]
+
 # Utilization: cells, taps and SRAMs over the core, fill left out
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
