@@ -28,7 +28,9 @@ corner of the die, with the block placed R0.
    * - item
      - value
    * - die
-     - 228.312 x 198.720 um (45,370 um²)
+     - 228.312 x 198.720 um (45,370.2 um²)
+   * - top cell
+     - ``einbeck_brs``
    * - core
      - 226.152 x 196.560 um, inset 1.08 um (four rows) on every side
    * - bank rows
@@ -54,7 +56,8 @@ Every signal pin is a rectangle on the die boundary. West and east pins are on
 M4, 0.192 um deep and 0.024 um wide. North and south pins are on M7, 0.032 um
 wide and 0.192 um deep. The pins of an edge are spaced evenly and centred on
 their stretch. The pin list among the hand-off views gives the centre of every
-pin and is the reference. The positions below are read from run 6's layout.
+pin and of every supply strap, and it is the reference. The positions below are
+read from run 6's layout.
 
 .. list-table::
    :header-rows: 1
@@ -135,23 +138,20 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 20 12 44
+   :widths: 20 20 30 30
 
    * - clock
      - pin
      - functional period
      - shift period
-     - mean arrival at the registers, SS / TT / FF (run 6)
    * - ``core_clk``
      - north
      - 909 ps (1.1 GHz)
      - 10 ns
-     - 362 / 269 / 216 ps after the pin
    * - ``hclk``
      - south
      - 2,000 ps (500 MHz)
      - 10 ns
-     - 73 / 54 / 43 ps after the pin
 
 The two clocks are asynchronous to each other. The block crosses between them
 only through its own handshake synchronizers (see "einbeck-brs specification",
@@ -160,15 +160,71 @@ No clock is divided or generated inside. The block's constraints allow 30 ps
 setup and 8 ps hold uncertainty on each clock, and the jitter of the top's
 clocks must fit within them.
 
-The block builds its own tree from each clock pin. The top must balance its
-registers on port paths against the mean arrival above, not against the clock
-pin. A top tree that ends at the pin leaves up to 362 ps (SS) of skew to the
-block's registers. The Liberty views give port timing from the clock pin with
-this delay included.
-
 Both clocks must run while either reset is asserted. The wait of 16 hclk cycles
 after a fabric reset (see Resets) holds for a ``core_clk`` period of up to
 2.5 ns.
+
+Clock insertion
+---------------
+
+The block builds its own tree from each clock pin. ``core_clk`` runs unbuffered
+for about 100 um from its pin to the root buffer of the tree. The table gives
+the insertion from the pin to the registers for a rising edge. The Liberty
+model counts its clock tree paths from the edge at the pin with no driver.
+Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 40 32
+
+   * - clock
+     - corner
+     - clock tree paths in the Liberty, min to max (ps, run 6)
+     - mean arrival at the registers in sign-off (ps, run 6)
+   * - ``core_clk``
+     - SS
+     - 249.9 to 500.8
+     - 362.5
+   * - ``core_clk``
+     - TT
+     - 188.7 to 379.9
+     - 269.0
+   * - ``core_clk``
+     - FF
+     - 154.1 to 310.6
+     - 216.3
+   * - ``hclk``
+     - SS
+     - 60.7 to 75.3
+     - 73.0
+   * - ``hclk``
+     - TT
+     - 45.1 to 55.8
+     - 54.0
+   * - ``hclk``
+     - FF
+     - 36.3 to 45.1
+     - 43.3
+
+Sign-off counts every port budget from the mean arrival at the block's
+registers. The integration SDC counts the same budgets from the edge at the
+block's clock pin, and every arc of the Liberty model already holds the
+block's insertion. The two agree when the top's tree brings the clock to the
+block's pin earlier than to the top's own registers on the port paths, by the
+insertion that the model gives. Sign-off split the budgets at the mean arrival
+in the table. The top timed with the model and propagated
+clocks then sees the block's registers clocked together with its own, as
+sign-off assumed.
+
+For example, take round figures at SS. The top's register that captures
+``rel_msg[0]`` gets the core_clk edge 700 ps after the top's clock source, and
+the block's registers get it 360 ps after their clock pin. The top's tree must
+then reach the block's ``core_clk`` pin about 340 ps after the source. A tree
+that reaches the pin at 700 ps instead makes the block launch ``rel_msg`` 360 ps
+late, which the top loses from its 454.5 ps on every output path. On the inputs
+the top gains those 360 ps for setup but needs them as extra hold delay,
+because the block's registers then sample 360 ps after the top's registers
+launch.
 
 Port timing
 ===========
@@ -176,9 +232,10 @@ Port timing
 Every input goes straight into a register, except the clocks, the resets and
 ``scan_en``, and every output comes straight from one. The table splits each
 period between the top and the block. The top's share is the input or output
-delay in the block's constraints, counted from the mean clock arrival at the
-block's registers. The block's share is the rest of the period after the 30 ps
-setup uncertainty, and run 6 meets it at every corner.
+delay in the block's constraints and in the integration SDC. Sign-off counts it
+from the mean clock arrival at the block's registers (see Clock insertion). The
+block's share is the rest of the period after the 30 ps setup uncertainty, and
+run 6 meets it at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -194,14 +251,14 @@ setup uncertainty, and run 6 meets it at every corner.
      - in
      - core_clk
      - 45%
-     - 409
-     - 470
+     - 409.05
+     - 469.95
    * - ``arr_ready``, ``rsp_valid``, ``rsp_status``
      - out
      - core_clk
      - 45%
-     - 409
-     - 470
+     - 409.05
+     - 469.95
    * - ``rel_credit``
      - in
      - core_clk
@@ -241,21 +298,53 @@ setup uncertainty, and run 6 meets it at every corner.
      - 1,170
 
 In shift mode every port gives the top 40% of the 10 ns period (4,000 ps) and
-the block 5,970 ps.
+the block 5,970 ps. The integration SDC also gives ``scan_en`` the 40% budget of
+core_clk, which has no effect in functional mode, where the SDC holds it at 0.
 
-For example, at SS a flit bit must reach its pin at most 409 ps after the
-core_clk edge reaches the block's registers, which is 362 + 409 = 771 ps after
-the edge at the block's clock pin (run 6).
-
-The minimum delays are zero. An input may therefore change no earlier than the
-mean clock arrival, and an output may change from that arrival on, so the top
-meets hold on its own side of each port. At FF, for example, a flit bit must not
-change until 216 ps after the edge at the block's clock pin (run 6).
+The minimum delays are zero. With the clocks balanced as under Clock insertion,
+an input may change from the edge at the top's registers on, and an output may
+change from the same edge on, so the top meets hold on its own side of each
+port. The Liberty model shows the outputs changing later than they can (see
+Limits of the views), so the top must keep extra hold margin behind them.
 
 The block was timed with a ``BUFx4_ASAP7_75t_L`` driving every input, clocks
 included, and 5 fF on every output. The top must drive each input from a buffer
 at least that strong next to the pin, and buffer each output at the pin when
-its load is larger.
+its load is larger. The Liberty gives the pin capacitances below. An output's
+capacitance is the block's own wire from its driver to the port, which the top's
+timer adds to the load of that port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - pins
+     - capacitance, SS / TT / FF (fF, run 6)
+     - note
+   * - ``core_clk``
+     - 16.0 / 16.2 / 16.4
+     - the unbuffered net to the root buffer
+   * - ``hclk``
+     - 3.1 / 3.2 / 3.3
+     -
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - up to 19.1 / 19.3 / 19.5
+     -
+   * - ``arr_valid``, ``arr_flit``
+     - 0.75 to 3.07 over the corners
+     -
+   * - other inputs
+     - 0.69 to 2.76 over the corners
+     - ``htrans[0]`` 0, since it is not used
+   * - ``rel_valid``, ``rel_msg``, ``rsp_valid``, ``rsp_status``
+     - up to 8.4 at every corner
+     - the block's wire
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - 7.5 to 42.9 at every corner
+     - the block's wire
+   * - other outputs
+     - up to 2.7 at every corner
+     - the block's wire
 
 Resets
 ======
@@ -372,14 +461,14 @@ M9 straps, which are the block's supply pins.
    * - VSS
      - 9.676 + 22.248k for k = 0 to 9 (9.676 to 209.908)
      - 1.6 um
-     - the core height
+     - y = 1.071 to 198.280
    * - VDD
      - 12.876 + 22.248k for k = 0 to 9 (12.876 to 213.108)
      - 1.6 um
-     - the core height
+     - y = 1.071 to 197.649
 
 The pairs repeat at half the bank-unit pitch (22.248 um), with VSS 3.2 um west of
-VDD in each pair.
+VDD in each pair. The straps are given as run 6's LEF has them.
 
 The IR analysis takes the supply at the bump sites over the block, given as 25
 feed points per rail. They stand on every other pair, 44.496 um apart, every
@@ -424,6 +513,10 @@ SRAMs (run 6, estimate). That is about 143 mA per rail, or about 5.7 mA per
 feed point on average. The SRAM powers are stated figures on a typical-only
 model, so the power and the IR drop are both estimates.
 
+The Liberty gives the block's leakage from the timer's power report as 3,676,
+3,154 and 3,127 uW at SS, TT and FF (run 6, estimate). Its SRAM part comes from
+the typical-only model at every corner.
+
 Routing over the block
 ======================
 
@@ -438,19 +531,22 @@ Signals inside the block use M1 to M7, and M8 and M9 carry only its power grid.
      - top over the block
    * - M1 to M7
      - signals, rails and straps, SRAM obstructions, pins on M4 and M7
-     - nothing
+     - nothing but the access to each signal pin on M4 and M7
    * - M8
      - horizontal VDD and VSS pairs, 10.8 um pitch
-     - signals only in the 6.0 um gaps between pairs
+     - nothing
    * - M9
      - vertical pairs, 22.248 um pitch, the supply pins
      - the top's supply connection, and signals only in the 17.4 um gaps
        between pairs
 
-The LEF's obstructions are the reference for what is open. The block's
-extraction has nothing above its own grid, and its setup slack at SS is
-+0.07 ps (run 6). A top wire over the block adds coupling that the block's
-sign-off did not see, so the top should route over it only where it must.
+The LEF's obstructions are the reference for what is open. They cover M1 to M8
+over the whole block except a window round each signal pin on its own layer,
+which is the pin grown by one spacing of that layer on every side. M9 carries
+only the supply pins and is otherwise left open. The block's extraction has
+nothing above its own grid, and its setup slack at SS is +0.07 ps (run 6). A
+top wire over the block adds coupling that the block's sign-off did not see, so
+the top should route over it only where it must.
 
 Scan
 ====
@@ -496,11 +592,15 @@ only.
 Hand-off views
 ==============
 
-Every view is made by ``make handoff`` from the signed-off database of the
-flow. The views of record are built by ``make handoff`` from the release run's
+Every view is made by ``make handoff`` from the flow's final database and
+parasitics, under ``build/handoff``, and checked there (see Checks of the
+views). ``make handoff-record`` copies the small views (LEF, Liberty, SDC and
+pin order) into ``handoff/`` for commit. ``make signoff`` builds the views
+before the sign-off checks, and sign-off's rebuilt check holds the committed
+small views to the rebuild. The GDS, the netlists and the SPEF are built only
+and are not committed. The views of record are built from the release run's
 database, and the release 1.0 run record names the commit. The committed views
-name their generator in their first line. The GDS, the netlists and the SPEF are
-built only, under ``build/handoff``, and are not committed.
+name their generator in their first line.
 
 .. list-table::
    :header-rows: 1
@@ -510,33 +610,111 @@ built only, under ``build/handoff``, and are not committed.
      - file
      - content
    * - GDS
-     - built under ``build/handoff``
-     - the routed layout, with the standard cells as instances of the kit's
-       layouts and the 24 SRAMs as empty cells, since the kit has no layout
-       for them
+     - ``einbeck_brs.gds``, built only
+     - the routed layout with fill under the top cell ``einbeck_brs``, with the
+       standard cells as instances of the kit's layouts and the 24 SRAMs as the
+       kit's abstract cells, which hold no layout
    * - LEF
      - ``handoff/einbeck_brs.lef``
-     - outline, signal pins on M4 and M7, supply pins on M9, and routing
-       obstructions
+     - outline, signal pins on M4 and M7, supply pins on M9, and the
+       obstructions described under Routing over the block, with no antenna
+       figures
    * - Liberty
-     - ``handoff/einbeck_brs_ss.lib``, ``handoff/einbeck_brs_tt.lib``,
-       ``handoff/einbeck_brs_ff.lib``
+     - ``handoff/einbeck_brs_SS.lib``, ``handoff/einbeck_brs_TT.lib``,
+       ``handoff/einbeck_brs_FF.lib``
      - timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C). No port path passes through an SRAM. Any SRAM or power
-       figure in it rests on the typical-only model and is an estimate.
+       FF (0.77 V, 0 C), with the die's area as the cell's area, the leakage
+       given under Power, and VDD and VSS as supply pins
    * - netlist
-     - built under ``build/handoff``
-     - the final Verilog netlist with the scan chains stitched, once with the
-       physical cells (taps and fill) for LVS and once without them for
-       simulation and timing
+     - ``einbeck_brs.v`` and ``einbeck_brs_physical.v``, built only
+     - the final Verilog netlist with the scan chains stitched, once without
+       fill, tap and decap cells for simulation and timing, and once with every
+       instance and the supply connections for LVS
    * - SPEF
-     - built under ``build/handoff``, one per corner
-     - extracted parasitics of the routed block at SS, TT and FF. The kit has
-       one set of RC rules, so the three carry the same wire parasitics.
+     - ``einbeck_brs_SS.spef``, ``einbeck_brs_TT.spef``,
+       ``einbeck_brs_FF.spef``, built only
+     - extracted parasitics of the routed block. The kit has one set of RC
+       rules, so the three files are the same extraction.
    * - integration SDC
-     - ``handoff/einbeck_brs_integration.sdc``
-     - both clocks and the port budgets under Port timing, for timing the top
-       around the Liberty model
+     - ``handoff/einbeck_brs.sdc``
+     - both clocks and their uncertainty, the derates for the top's own paths,
+       ``scan_en`` held at 0, the drivers and loads, and the port budgets under
+       Port timing, counted from the edge at the block's clock pin
    * - pin list
-     - ``handoff/einbeck_brs.pins``
-     - every pin with its centre, in the order given under Pins
+     - ``handoff/einbeck_brs_pins.txt``
+     - every signal pin with its edge, layer, centre and lane in the order
+       given under Pins, then the supply straps
+
+The SPEF is the flow's own extraction, which uses sign-off's RC rules and via
+resistances. On run 6 it equalled sign-off's SPEF at every corner but for the
+date line.
+
+Liberty model
+-------------
+
+The model is a black box of the ports. Every arc counts from the clock edge at
+the block's pin with no driver and holds the block's insertion (see Clock
+insertion). No port path passes through an SRAM. The delays inside already
+carry sign-off's derates, so the integration SDC sets a derate of 1.0 on the
+model and derates only the top's own cells and wires. Any SRAM or power figure
+in the model rests on the typical-only SRAM model and is an estimate.
+
+Limits of the views
+-------------------
+
+The integrator must allow for the following, which the views do not show.
+
+The Liberty has one clock-to-output per arc, the latest. In the flat block the
+earliest change on an output comes sooner, by the amounts below. A hold check
+at the top against the model is therefore optimistic by that much. The top must
+keep that much hold margin on paths from the block's outputs, or time them flat
+with the netlist and the SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - functional outputs, earlier by (ps, run 6)
+     - scan outputs, earlier by up to (ps, run 6)
+   * - SS
+     - 30.1 to 75.0
+     - 83.1
+   * - TT
+     - 20.6 to 54.5
+     - 62.1
+   * - FF
+     - 15.5 to 42.6
+     - 51.4
+
+The model's output transition is that of the block's output driver, not the one
+at the port. Behind the block's own wire the ports see up to 105 ps on
+``rel_msg`` and 526 ps on ``scan_out`` at SS with 5 fF (run 6). The top's timing
+of the first cell behind such a port is optimistic accordingly.
+
+The GDS holds no layout for the SRAMs. The LEF has no antenna figures, so the
+top's antenna check sees none for the block's pins.
+
+Checks of the views
+-------------------
+
+``make handoff`` runs our own check of the views against the routed database
+and the flat block's timing. It covers the following.
+
+- Liberty. Setup, hold and latest clock-to-output of every timed port, timed
+  on the model with the integration SDC, are within 2 ps of the flat block at
+  each corner. The worst difference on run 6 was 0.59, 0.56 and 0.38 ps at SS,
+  TT and FF.
+- LEF. Size, pins, layers and shapes against the database, the pin list against
+  the LEF, the pin sides given under Pins, and the obstructions.
+- GDS. Top cell, size, and pin labels and shapes against the LEF.
+- SDC. Clocks, uncertainty, derates, drivers, loads and every port budget
+  against the functional constraints.
+- Netlists and SPEF. Each equals its source, and the physical netlist holds
+  every instance of the database.
+
+``make handoff-check-broken`` breaks a copy of the Liberty, LEF, pin list, GDS
+and SDC in turn, and the check has been seen to reject each of them. The check
+does not compare the model's pin capacitances, area, leakage or clock tree
+paths with the database, and it counts the physical netlist's instances without
+comparing them cell by cell.
