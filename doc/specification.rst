@@ -1261,6 +1261,14 @@ these figures.
    * - ``FIGURE status_latency_min_cycles N``
      - smallest latency over all banks, without contention
 
+Every run also checks the SRAMs' write ports. The SRAM models log each write,
+and every logged write must match one that the reference model expects: an
+arrival read at edge r writes back at r+3 or r+4, once, the bitmap for an
+acknowledge and the state where the rules change it; a MASK_HI write writes the
+mask, bitmap and state, a STATE write the bitmap and state; the clear sweep
+writes zeros to every bitmap and state index. A write that no turn asks for fails
+the run, and so does a missing write-back.
+
 The last line of a passing run is ``BENCH PASS``. The goals ask for at least
 0.995 x BANKS/2 arrivals and release messages per cycle and a latency of at most
 8 cycles, the same to every bank.
