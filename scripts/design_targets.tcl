@@ -28,7 +28,7 @@ if {[info exists ::env(TARGETS_BREAK)]} {
     set victim ""
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
-        if {[$inst getMaster] isBlock} continue
+        if {[[$inst getMaster] isBlock]} continue
         if {[string match *_ASAP7_75t_L $name]} {
             set faster [$db findMaster [string range $name 0 end-1]SL]
             if {$faster ne "NULL"} {
