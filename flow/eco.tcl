@@ -95,6 +95,31 @@ for {set round 1} {$round <= 8} {incr round} {
     utl::info FLW 84 "eco hold round $round: [llength $misses] misses, $turned cells turned slower"
     if {$turned == 0} break
 }
+# Clock pins over the slew limit. Sign-off allows 60 ps at the typical corner, and on run 7
+# the slow corner read 64.9 ps where the typical one read 61.3 ps, on the leaf nets of two
+# queue entries whose buffer stands 30 um from its registers. Each clock buffer that drives a
+# register's clock pin over 60 ps at the slow corner is turned to its SLVT flavour, which has
+# the same footprint, so the routing stands.
+set leaf_limit 60.0
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {![string is double -strict $slew] || $slew <= $leaf_limit} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[regexp {^(BUF\w+_ASAP7_75t)_(L|R)$} [[$leaf getMaster] getName] -> base]} {
+        dict set leaves [$leaf getName] ${base}_SL
+    }
+}
+dict for {name master} $leaves {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 85 "eco: [dict size $leaves] clock buffers turned SLVT for their pins' slew"
 figures $reports/eco_after.txt
 
 set swaps [open $build/eco_swaps.tcl w]
