@@ -917,15 +917,16 @@ registers of one gated branch. A link between branches sees their skew and the
 variation on both clock paths. Ordered by location alone, 3,408 links needed a
 hold buffer after the tree; ordered by gate, 94 (CTS trials on run 6's placement).
 
-Skew budget. The budget for core_clk, at the slow corner with the flow's
-parasitics, is 60 ps between the earliest and the latest of the registers and
-SRAM clock pins together, which is 6.6% of the period. It is set by hold rather
-than setup: at the fast corner the delays shrink to about 60%, so 60 ps becomes
-about 35 ps, which a register-to-register path of one flop and one gate covers
-with the 8 ps of hold uncertainty. The SRAMs' advance of up to 40 ps lies inside
-the same budget. ``scripts/design_targets.tcl`` fails a design whose skew is over
-it. Port registers are held by sign-off to 5% of the period (45.5 ps) from the
-mean arrival of all registers at every corner.
+Skew budget. At the slow corner with the flow's parasitics, the core_clk
+registers must lie within 60 ps of each other, which is 6.6% of the period, and
+every SRAM clock pin must lie between 0 and 60 ps ahead of the registers' mean
+arrival. The register figure is set by hold rather than setup: at the fast corner
+the delays shrink to about 60%, so 60 ps becomes about 35 ps, which a
+register-to-register path of one flop and one gate covers with the 8 ps of hold
+uncertainty. The SRAMs are kept apart from it because their advance is planned,
+and the window bounds it on both sides. ``scripts/design_targets.tcl`` fails a
+design that is outside either bound. Port registers are held by sign-off to 5%
+of the period (45.5 ps) from the mean arrival of all registers at every corner.
 
 Floorplan
 =========

@@ -157,7 +157,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set pin [get_pins [$inst getName]/clk]
-    } elseif {[$master isSequential]} {
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         set pin [get_pins [$inst getName]/CLK]
     } else {
         continue
@@ -182,16 +182,24 @@ foreach path [find_timing_paths -to $functional_outputs -path_delay max -group_p
     lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
 }
 
-# Skew budget of the specification's clocking section: core_clk registers and SRAM clock
-# pins together, at the slow corner
+# Skew budget of the specification's clocking section, at the slow corner: core_clk registers
+# within 60 ps of each other, and every SRAM clock pin 0 to 60 ps ahead of the registers' mean,
+# since the SRAMs are clocked 40 ps early on purpose
 set skew_limit 60.0
-set core_sinks [concat [lindex [array get arrivals core_clk,registers] 1] [lindex [array get arrivals core_clk,srams] 1]]
-if {[llength $core_sinks] == 0} {
-    result core_clk_skew 0 "no core_clk sink found"
+set registers [lindex [array get arrivals core_clk,registers] 1]
+set srams [lindex [array get arrivals core_clk,srams] 1]
+if {[llength $registers] == 0 || [llength $srams] == 0} {
+    result core_clk_skew 0 "no core_clk register or SRAM clock pin found"
 } else {
-    set skew [expr {[tcl::mathfunc::max {*}$core_sinks] - [tcl::mathfunc::min {*}$core_sinks]}]
-    result core_clk_skew [expr {$skew <= $skew_limit}] [format "%.1f ps over %d registers and SRAM clock pins, budget %s ps" \
-        $skew [llength $core_sinks] $skew_limit]
+    set skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+    result core_clk_skew [expr {$skew <= $skew_limit}] [format "%.1f ps over %d registers, budget %s ps" \
+        $skew [llength $registers] $skew_limit]
+    set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set least [expr {$register_mean - [tcl::mathfunc::max {*}$srams]}]
+    set most [expr {$register_mean - [tcl::mathfunc::min {*}$srams]}]
+    result sram_clock_advance [expr {$least >= 0 && $most <= $skew_limit}] \
+        [format "%d SRAM clock pins %.1f to %.1f ps ahead of the registers' mean, window 0 to %s ps" \
+        [llength $srams] $least $most $skew_limit]
 }
 
 foreach clock_name {core_clk hclk} {
