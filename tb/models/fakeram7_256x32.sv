@@ -1,6 +1,8 @@
 // Behavioural model of the kit macro fakeram7_256x32, with writes that replace the word
 `ifndef SRAM_WRITE_LOG
 `define SRAM_WRITE_LOG
+// Icarus, which runs the scan and four-state checks, has no unpacked structs, so it goes without the log
+`ifndef __ICARUS__
 // Writes of every macro model, for the testbench to check. The guard lets any of the models come first.
 package sram_write_log;
   typedef struct {
@@ -21,6 +23,7 @@ package sram_write_log;
     writes.push_back(entry);
   endfunction
 endpackage
+`endif
 `endif
 
 module fakeram7_256x32 (
@@ -56,7 +59,9 @@ module fakeram7_256x32 (
         end
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
+`ifndef __ICARUS__
         sram_write_log::note($sformatf("%m"), BITS, int'(addr_in), 128'(wd_in));
+`endif
       end
       rd_out <= mem[addr_in];
     end else begin
