@@ -116,10 +116,35 @@ foreach inst [$block getInsts] {
         dict set leaves [$leaf getName] ${base}_SL
     }
 }
+# Run 8 read 60.1 ps at TT after that swap alone. The buffer above each such leaf is turned
+# SLVT too, for a sharper input, and the leaf's flip-flops RVT where setup allows, since an RVT
+# flip-flop's clock pin loads 3% less than an LVT one's.
+set sinks_turned 0
+dict for {name master} [dict create {*}$leaves] {
+    set leaf [$block findInst $name]
+    set above [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$above ne "NULL" && [regexp {^(BUF\w+_ASAP7_75t)_(L|R)$} [[[$above getInst] getMaster] getName] -> base]} {
+        dict set leaves [[$above getInst] getName] ${base}_SL
+    }
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {![regexp {^(SDFH\w+_ASAP7_75t)_L$} [[$sink getMaster] getName] -> base]} continue
+        set worst 1e9
+        foreach pin [get_pins -of_objects [get_cells [$sink getName]]] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+        if {$worst < 30} continue
+        dict set leaves [$sink getName] ${base}_R
+        incr sinks_turned
+    }
+}
 dict for {name master} $leaves {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
-utl::info FLW 85 "eco: [dict size $leaves] clock buffers turned SLVT for their pins' slew"
+utl::info FLW 85 "eco: [dict size $leaves] cells turned for clock pin slew, $sinks_turned of them flip-flops"
 figures $reports/eco_after.txt
 
 set swaps [open $build/eco_swaps.tcl w]
