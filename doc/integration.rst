@@ -11,9 +11,13 @@ each serving 2,048 barrier groups. These notes give what the top must provide
 around each copy and what it receives. The behaviour at the ports is specified
 in "einbeck-brs interface".
 
-Figures marked run 6 come from the latest whole sign-off and will be replaced by
-those of the release run. Every SRAM has a typical view only, so each figure
-that rests on SRAM timing or SRAM power is marked as an estimate.
+Figures marked run 8 come from the last whole sign-off before release. Its
+database differs from the release run's only by threshold swaps of 32 cells and
+of the filler cells beside them. Run 8 failed sign-off only on the clock slew
+at TT, where four register clock pins reach 60.1 ps against a limit of 60 ps,
+and the swaps were made for it in the clock tree of the completion queues.
+Every SRAM has a typical view only, so each figure that rests on SRAM timing or
+SRAM power is marked as an estimate.
 
 Outline
 =======
@@ -57,7 +61,7 @@ M4, 0.192 um deep and 0.024 um wide. North and south pins are on M7, 0.032 um
 wide and 0.192 um deep. The pins of an edge are spaced evenly and centred on
 their stretch. The pin list among the hand-off views gives the centre of every
 pin and of every supply strap, and it is the reference. The positions below are
-read from run 6's layout.
+read from run 8's layout.
 
 .. list-table::
    :header-rows: 1
@@ -179,32 +183,32 @@ Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the pin.
 
    * - clock
      - corner
-     - clock tree paths in the Liberty, min to max (ps, run 6)
-     - mean arrival at the registers in sign-off (ps, run 6)
+     - clock tree paths in the Liberty, min to max (ps, run 8)
+     - mean arrival at the registers in sign-off (ps, run 8)
    * - ``core_clk``
      - SS
-     - 249.9 to 500.8
-     - 362.5
+     - 320.6 to 429.2
+     - 405.6
    * - ``core_clk``
      - TT
-     - 188.7 to 379.9
-     - 269.0
+     - 231.4 to 322.6
+     - 299.9
    * - ``core_clk``
      - FF
-     - 154.1 to 310.6
-     - 216.3
+     - 181.2 to 260.9
+     - 239.5
    * - ``hclk``
      - SS
-     - 60.7 to 75.3
-     - 73.0
+     - 61.9 to 83.9
+     - 80.4
    * - ``hclk``
      - TT
-     - 45.1 to 55.8
-     - 54.0
+     - 45.9 to 64.0
+     - 60.4
    * - ``hclk``
      - FF
-     - 36.3 to 45.1
-     - 43.3
+     - 37.0 to 53.3
+     - 49.4
 
 Sign-off counts every port budget from the mean arrival at the block's
 registers. The integration SDC counts the same budgets from the edge at the
@@ -218,12 +222,12 @@ sign-off assumed.
 
 For example, take round figures at SS. The top's register that captures
 ``rel_msg[0]`` gets the core_clk edge 700 ps after the top's clock source, and
-the block's registers get it 360 ps after their clock pin. The top's tree must
-then reach the block's ``core_clk`` pin about 340 ps after the source. A tree
-that reaches the pin at 700 ps instead makes the block launch ``rel_msg`` 360 ps
+the block's registers get it 400 ps after their clock pin. The top's tree must
+then reach the block's ``core_clk`` pin about 300 ps after the source. A tree
+that reaches the pin at 700 ps instead makes the block launch ``rel_msg`` 400 ps
 late, which the top loses from its 454.5 ps on every output path. On the inputs
-the top gains those 360 ps for setup but needs them as extra hold delay,
-because the block's registers then sample 360 ps after the top's registers
+the top gains those 400 ps for setup but needs them as extra hold delay,
+because the block's registers then sample 400 ps after the top's registers
 launch.
 
 Port timing
@@ -235,7 +239,7 @@ period between the top and the block. The top's share is the input or output
 delay in the block's constraints and in the integration SDC. Sign-off counts it
 from the mean clock arrival at the block's registers (see Clock insertion). The
 block's share is the rest of the period after the 30 ps setup uncertainty, and
-run 6 meets it at every corner.
+run 8 meets it at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -319,31 +323,31 @@ timer adds to the load of that port.
    :widths: 38 30 32
 
    * - pins
-     - capacitance, SS / TT / FF (fF, run 6)
+     - capacitance, SS / TT / FF (fF, run 8)
      - note
    * - ``core_clk``
-     - 16.0 / 16.2 / 16.4
+     - 14.7 / 14.8 / 15.0
      - the unbuffered net to the root buffer
    * - ``hclk``
-     - 3.1 / 3.2 / 3.3
+     - 3.8 / 3.9 / 4.1
      -
    * - ``scan_in[0]`` to ``scan_in[7]``
-     - up to 19.1 / 19.3 / 19.5
+     - up to 27.1 / 27.3 / 27.5
      -
    * - ``arr_valid``, ``arr_flit``
-     - 0.75 to 3.07 over the corners
+     - 0.71 to 5.01 over the corners
      -
    * - other inputs
-     - 0.69 to 2.76 over the corners
+     - 0.67 to 4.53 over the corners
      - ``htrans[0]`` 0, since it is not used
    * - ``rel_valid``, ``rel_msg``, ``rsp_valid``, ``rsp_status``
-     - up to 8.4 at every corner
+     - up to 8.7 at every corner
      - the block's wire
    * - ``scan_out[0]`` to ``scan_out[7]``
-     - 7.5 to 42.9 at every corner
+     - 10.2 to 59.1 at every corner
      - the block's wire
    * - other outputs
-     - up to 2.7 at every corner
+     - up to 2.9 at every corner
      - the block's wire
 
 Resets
@@ -468,7 +472,7 @@ M9 straps, which are the block's supply pins.
      - y = 1.071 to 197.649
 
 The pairs repeat at half the bank-unit pitch (22.248 um), with VSS 3.2 um west of
-VDD in each pair. The straps are given as run 6's LEF has them.
+VDD in each pair. The straps are given as run 8's LEF has them.
 
 The IR analysis takes the supply at the bump sites over the block, given as 25
 feed points per rail. They stand on every other pair, 44.496 um apart, every
@@ -496,11 +500,11 @@ has to be analysed again with the top's own feed points.
    * - figure
      - VDD
      - VSS
-   * - static IR drop of the block from the feed points, run 6 (estimate)
-     - 2.19% (15.3 mV)
+   * - static IR drop of the block from the feed points, run 8 (estimate)
+     - 2.19% (15.4 mV)
      - 2.07% (14.5 mV)
-   * - left of the 3% for the top's grid and bumps, run 6 (estimate)
-     - 0.81% (5.7 mV)
+   * - left of the 3% for the top's grid and bumps, run 8 (estimate)
+     - 0.81% (5.6 mV)
      - 0.93% (6.5 mV)
 
 The block's analysis holds every feed point at the ideal supply, so the top's
@@ -508,14 +512,16 @@ drop down to each feed point adds to the block's own. The specification holds
 the block to 3% from the feed points, and where the die as a whole is held to
 3%, the top's share is the second row.
 
-The block draws 99.9 mW at TT on the sustained workload, 87.7 mW of it in the
-SRAMs (run 6, estimate). That is about 143 mA per rail, or about 5.7 mA per
+The block draws 100.1 mW at TT on the sustained workload, 87.7 mW of it in the
+SRAMs (run 8, estimate). That is about 143 mA per rail, or about 5.7 mA per
 feed point on average. The SRAM powers are stated figures on a typical-only
 model, so the power and the IR drop are both estimates.
 
-The Liberty gives the block's leakage from the timer's power report as 3,676,
-3,154 and 3,127 uW at SS, TT and FF (run 6, estimate). Its SRAM part comes from
-the typical-only model at every corner.
+The Liberty gives the block's leakage from the timer's power report, taken with
+the timer's default activity, as 3,680, 3,155 and 3,128 uW at SS, TT and FF
+(run 8, estimate). Its SRAM part comes from the typical-only model at every
+corner. Sign-off's power on the workload holds 3.17 mW of leakage at TT (run 8,
+estimate).
 
 Routing over the block
 ======================
@@ -544,7 +550,7 @@ The LEF's obstructions are the reference for what is open. They cover M1 to M8
 over the whole block except a window round each signal pin on its own layer,
 which is the pin grown by one spacing of that layer on every side. M9 carries
 only the supply pins and is otherwise left open. The block's extraction has
-nothing above its own grid, and its setup slack at SS is +0.07 ps (run 6). A
+nothing above its own grid, and its setup slack at SS is +0.05 ps (run 8). A
 top wire over the block adds coupling that the block's sign-off did not see, so
 the top should route over it only where it must.
 
@@ -561,15 +567,15 @@ what was shifted in.
 
    * - chain
      - clock
-     - flops (run 6)
+     - flops (run 8)
      - shifts out
    * - 0 to 6
      - ``core_clk``
-     - 1,154 each
+     - 1,142 each
      - its input
    * - 7
      - ``core_clk``
-     - 1,153
+     - 1,141
      - the complement of its input
    * - 8
      - ``hclk``
@@ -585,7 +591,7 @@ gate is then open and no SRAM is enabled, so the SRAM contents are neither read
 nor written. In functional operation ``scan_en`` must be held low, and
 sign-off times the functional mode with it at 0. ``scan_en`` may change only
 while both clocks are stopped, because it reaches every scan flop and clock
-gate (about 9,450 loads) and neither mode times its transitions. No settling
+gate (9,350 loads on run 8) and neither mode times its transitions. No settling
 time for it has been measured. Sign-off covers the functional and shift modes
 only.
 
@@ -646,7 +652,7 @@ name their generator in their first line.
        given under Pins, then the supply straps
 
 The SPEF is the flow's own extraction, which uses sign-off's RC rules and via
-resistances. On run 6 it equalled sign-off's SPEF at every corner but for the
+resistances. On run 8 it equalled sign-off's SPEF at every corner but for the
 date line.
 
 Liberty model
@@ -675,22 +681,25 @@ with the netlist and the SPEF.
    :widths: 20 40 40
 
    * - corner
-     - functional outputs, earlier by (ps, run 6)
-     - scan outputs, earlier by up to (ps, run 6)
+     - functional outputs, earlier by (ps, run 8)
+     - scan outputs, earlier by up to (ps, run 8)
    * - SS
-     - 30.1 to 75.0
-     - 83.1
+     - 30.6 to 81.8
+     - 92.6
    * - TT
-     - 20.6 to 54.5
-     - 62.1
+     - 20.8 to 59.8
+     - 71.2
    * - FF
-     - 15.5 to 42.6
-     - 51.4
+     - 15.5 to 47.8
+     - 59.6
 
 The model's output transition is that of the block's output driver, not the one
-at the port. Behind the block's own wire the ports see up to 105 ps on
-``rel_msg`` and 526 ps on ``scan_out`` at SS with 5 fF (run 6). The top's timing
-of the first cell behind such a port is optimistic accordingly.
+at the port. Run 8's views and their check do not give the transition at the
+ports, so the figures here are run 6's. Behind the block's own wire the ports
+saw up to 105 ps on ``rel_msg`` and 526 ps on ``scan_out`` at SS with 5 fF
+(run 6). The block's wire to the scan outputs has more capacitance on run 8
+than on run 6, so the transition on ``scan_out`` can now be larger. The top's
+timing of the first cell behind such a port is optimistic accordingly.
 
 The GDS holds no layout for the SRAMs. The LEF has no antenna figures, so the
 top's antenna check sees none for the block's pins.
@@ -703,7 +712,7 @@ and the flat block's timing. It covers the following.
 
 - Liberty. Setup, hold and latest clock-to-output of every timed port, timed
   on the model with the integration SDC, are within 2 ps of the flat block at
-  each corner. The worst difference on run 6 was 0.59, 0.56 and 0.38 ps at SS,
+  each corner. The worst difference on run 8 was 0.64, 0.61 and 0.43 ps at SS,
   TT and FF.
 - LEF. Size, pins, layers and shapes against the database, the pin list against
   the LEF, the pin sides given under Pins, and the obstructions.

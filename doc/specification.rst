@@ -897,9 +897,9 @@ gating), so no bank gate has a register by the lanes.
 
 Balancing. The builder's trees below the gates differ in depth, from one SRAM
 clock pin to 211 stage 4 registers, and it balances them against each other and
-against the free tree only coarsely: in run 6 register arrival at the slow corner
-ran from 346 to 549 ps before repair, with every gate's own registers within about
-20 ps of each other. A balancing step after the tree (``flow/clock_balance.tcl``)
+against the free tree only coarsely: in run 6's tree, register arrival at the slow
+corner ran from 346 to 549 ps with placement parasitics, with every gate's own
+registers within about 20 ps of each other. A balancing step after the tree (``flow/clock_balance.tcl``)
 therefore brings every register up to the arrival of the latest one at the slow
 corner. It walks the tree from the root and, at each buffer or gate, puts the delay
 that every register below still needs in front of it as a chain of small buffers
@@ -909,13 +909,16 @@ do. The SRAMs are brought to 40 ps ahead of the latest register, because their
 inputs need 50 ps of hold while their address and write data keep over 140 ps of
 setup slack, and an SRAM that the tree delivers later than that stays where it is.
 Gated and free registers are thereby balanced alike, at the cost of a later mean
-arrival (about 510 ps at the slow corner against 415 ps for the builder's tree).
+arrival. In run 7 the step added 473 buffers, and after routing and extraction
+the registers arrived between 414.1 and 452.1 ps at the slow corner (mean 433.5
+ps) and the SRAM clock pins 24.2 to 49.0 ps ahead of that mean.
 
 Scan chains follow the tree. A chain joins the flops of one clock gate before
 moving on, in the order of the gates' centres, so that most links join two
 registers of one gated branch. A link between branches sees their skew and the
 variation on both clock paths. Ordered by location alone, 3,408 links needed a
 hold buffer after the tree; ordered by gate, 94 (CTS trials on run 6's placement).
+Run 7 carried 1,184 hold buffers in all, 226 of them on scan links.
 
 Skew budget. At the slow corner with the flow's parasitics, the core_clk
 registers must lie within 60 ps of each other, which is 6.6% of the period, and

@@ -7,7 +7,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV (10% on the SRAMs), 30 ps setup and
 8 ps hold uncertainty, ideal clocks and placement parasitics until the clock
 tree is built. Hold is read at the fast corner, before hold repair until run 4. Cells
 count every instance, the 24 SRAMs among them; logic cells leave out the
-SRAMs and the taps. Runs 5 and 6 are
+SRAMs and the taps. Runs 5 to 9 are
 timed by sign-off on extracted parasitics at every corner; their columns give
 the worst of all modes and corners, and DRC counts the judged markers.
 
@@ -91,3 +91,36 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - 7,559
      - 49,628 placed
      - `First whole sign-off <first_signoff.rst>`_
+   * - 7
+     - RTL of c278988
+     - GDS and whole sign-off from an empty build folder, balanced tree, scan chains by gate, 10 ps hold margin
+     - +0.05
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 6,790
+     - 43,088 placed
+     - `Closure runs and release 1.0 <release_1_0.rst>`_
+   * - 8
+     - RTL of c278988
+     - ECO, GDS and sign-off again, leaf clock buffers SLVT
+     - +0.05
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 6,790
+     - 43,088 placed
+     - `Closure runs and release 1.0 <release_1_0.rst>`_
+   * - 9
+     - RTL of c278988
+     - ECO, GDS and sign-off again, clock leaves' flip-flops RVT
+     - +0.05
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 6,790
+     - 43,088 placed
+     - `Closure runs and release 1.0 <release_1_0.rst>`_
