@@ -184,9 +184,21 @@ The hclk group's worst setup path has 869.8 ps of slack (``hready`` to
 Release 1.0
 ===========
 
-The release run is ``signoff run signoff/einbeck_brs.toml --release`` on run 9's
-build folder at the commit that adds the hand-off views of run 9 to ``handoff/``
-and lists them under ``[[rebuilt]]``. Its verdict is given in the README.
+The release run is ``signoff run signoff/einbeck_brs.toml --release -j 12`` on run
+9's build folder at commit 2aa84e2, which adds the hand-off views of run 9 to
+``handoff/`` and lists them under ``[[rebuilt]]``. It took 9 minutes::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  clocks       16 of 16 items passed, 524 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS einbeck_brs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check of run 9 passed again, and ``rebuilt`` found the committed LEF, pin
+order, integration SDC and the Liberty at SS, TT and FF equal to those that run 9
+built. The LEF, pin order and SDC are equal to run 6's, since the outline and pins
+did not move. GDS, netlists and SPEF were built by run 9's ``make signoff`` under
+``build/handoff`` and are not committed. CI on commit 2aa84e2 (a clean clone, an
+empty HOME) passed its four steps in 7 minutes 24 seconds.
 
 Not run
 =======

@@ -8,7 +8,7 @@ The picture is the routed design of run 9 (`runs/release_1_0.rst`): north bank r
 
 ## Status
 
-The design is **signed off** at commit 2a71b55: `make signoff` (run 9) gave SIGNOFF PASS with `signoff/pending` empty, and our own checks passed on its netlist and views. Run 7, on an empty build folder at commit f0aed26, missed only the clock pin slew limit by 1.3 ps on 11 queue-entry registers; runs 8 and 9 mended it by ECO on the same routed database (`runs/release_1_0.rst`). The release run of 1.0 and the committed hand-off views are recorded in `runs/release_1_0.rst`.
+The design is **signed off** at commit 2a71b55: `make signoff` (run 9) gave SIGNOFF PASS with `signoff/pending` empty, and our own checks passed on its netlist and views. Run 7, on an empty build folder at commit f0aed26, missed only the clock pin slew limit by 1.3 ps on 11 queue-entry registers; runs 8 and 9 mended it by ECO on the same routed database (`runs/release_1_0.rst`). Release 1.0 is signed off: `signoff run signoff/einbeck_brs.toml --release` on run 9's build folder at commit 2aa84e2 gave SIGNOFF PASS, 30 checks passed, among them `rebuilt`, which holds the committed hand-off views in `handoff/` to run 9's rebuild, and `record`. The hand-off views are listed in "einbeck-brs integration notes".
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -25,7 +25,7 @@ The design is **signed off** at commit 2a71b55: `make signoff` (run 9) gave SIGN
 | global route overflow | 0 | 0 on every layer | run 9 |
 | clock pin slew at TT | at most 60 ps | 59.2 ps at worst, 0 of 9,250 pins over | run 9 |
 | port register skew | within 5% of the period (45.5 ps) of the mean, every corner | 16.6 ps at SS, 15.0 at TT, 14.6 at FF | run 9 |
-| core_clk skew, registers and SRAM clock pins, SS | at most 60 ps (specification, clocking) | registers 40.9 ps; SRAM pins 24.0 to 48.9 ps ahead of the registers' mean, window 0 to 60 ps | run 9, `make design-targets` |
+| core_clk skew at SS (specification, clock tree) | registers within 60 ps; SRAM clock pins 0 to 60 ps ahead of the registers' mean | registers 40.9 ps; SRAM pins 24.0 to 48.9 ps ahead of the registers' mean, window 0 to 60 ps | run 9, `make design-targets` |
 | utilization | 56% at floorplan | 56.05% at the floorplan (56% to the whole percent), 60.2% routed | run 9 |
 | outline | aspect 1.0 to 1.3, die area at most 45,371 um2 | die 228.31 x 198.72 um (45,370 um2), aspect 1.151 | run 9 |
 | SLVT share of logic cells | at most 28% | 0.6% | run 9 |
