@@ -19,6 +19,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
+# Every output is driven by a buffer beside its pin, and its transition into 5 fF is held
+# to the specification's bound at the port
+set_max_transition 40 [all_outputs]
 
 # Functional mode holds the scan enable low, so that every flop takes D and every clock gate
 # its enable; the flow leaves it free (see the scan enable's delays below)

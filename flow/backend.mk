@@ -3,7 +3,7 @@
 
 PYTHON_EXE ?= python3
 
-HASH_cts := $(call flow_hash,$(HASH_place),flow/cts.tcl flow/clock_balance.tcl)
+HASH_cts := $(call flow_hash,$(HASH_place),flow/cts.tcl flow/clock_balance.tcl flow/port_cells.tcl)
 HASH_route := $(call flow_hash,$(HASH_cts),flow/route.tcl flow/route_layers.tcl)
 HASH_eco := $(call flow_hash,$(HASH_route),flow/eco.tcl flow/eco_apply.tcl)
 HASH_finish := $(call flow_hash,$(HASH_eco),flow/finish.tcl)
@@ -34,6 +34,12 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.hash | $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash | $(FLOW_BUILD)/final.odb
 	$(call flow_stage,gds,$(PYTHON_EXE) flow/gds.py)
+
+# Pictures of the final layout for the run records: the block with its SRAMs named by bank,
+# and the clock tree
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/final.odb
+	$(call flow_stage,pictures,PICTURES_DB=$(FLOW_BUILD)/final.odb PICTURES_DIR=$(FLOW_BUILD)/reports xvfb-run -a $(OPENROAD) flow/pictures.tcl)
 
 # Congestion map of the final netlist's global route, for the run records
 .PHONY: congestion-map

@@ -19,5 +19,5 @@ gui::show {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_heatmap Routing ShowLegend 1
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    save_image -width 420 $build/congestion.png
+    save_image -width 1000 $build/congestion.png
 } false

@@ -14,6 +14,31 @@ foreach inst [$block getInsts] {
         $inst swapMaster $strong_gate
     }
 }
+# Each SRAM's clock gate next to the SRAM's clock pin, outside its keep-out. The placer left
+# some gates far from their SRAM, and the gate's output wire then made that SRAM's clock up
+# to 8 ps later than the registers' mean (run 10), where the skew budget wants it ahead.
+set keep_out [expr {round(2.2 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 73 "[$inst getName] is not clocked by its own clock gate"
+    }
+    set gate [$driver getInst]
+    set pin [$clock_pin getBBox]
+    set macro [$inst getBBox]
+    set width [[$gate getMaster] getWidth]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+        set x [expr {[$macro xMin] - $keep_out - $width}]
+    } else {
+        set x [expr {[$macro xMax] + $keep_out}]
+    }
+    $gate setLocation $x $y
+}
+detailed_placement
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -28,6 +53,70 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 
 global_connect
+
+# Leaf buffers among their registers. The builder leaves a leaf buffer at its branch point of
+# the tree, which stood up to 40 um from its registers and broke the clock slew limit on the
+# queues' entries. Each buffer that drives only register clock pins and the builder's dummy
+# loads (clkload cells, whose outputs are open) is moved to the centre of the registers'
+# bounding box with its dummy loads, and its input wire takes up the distance.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sink [$iterm getInst]
+        set master [$sink getMaster]
+        if {[string match clkload* [$sink getName]]} {
+            lappend dummies $sink
+            continue
+        }
+        if {![$master isSequential] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+            set leaf 0
+            break
+        }
+        lassign [$sink getLocation] x y
+        lappend xs [expr {$x + [$master getWidth] / 2}]
+        lappend ys [expr {$y + [$master getHeight] / 2}]
+    }
+    if {!$leaf || [llength $xs] == 0} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    foreach cell [list $inst {*}$dummies] {
+        set master [$cell getMaster]
+        $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+    incr leaves_moved
+}
+utl::info FLW 72 "$leaves_moved leaf buffers moved to the centre of their registers"
+
+# An input buffer at each clock pin, so that the tree's root wire is driven from inside the
+# block and the top sees one known cell at the pin
+source flow/port_cells.tcl
+set clock_pin_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach clock_name {core_clk hclk} {
+    set bterm [$block findBTerm $clock_name]
+    set pin_net [$bterm getNet]
+    set root_net [odb::dbNet_create $block ${clock_name}_root]
+    $root_net setSigType CLOCK
+    foreach iterm [$pin_net getITerms] {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    set buffer [odb::dbInst_create $block $clock_pin_buffer port_buffer_$clock_name]
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $root_net
+    place_beside_pin $buffer $bterm
+}
+global_connect
+foreach clock_name {core_clk hclk} {
+    [$block findInst port_buffer_$clock_name] setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 

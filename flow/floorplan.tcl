@@ -9,6 +9,7 @@ foreach vt {L R SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
     read_lef $lef_dir/$macro.lef
 }
+source flow/libraries.tcl
 read_verilog $build/synth.v
 link_design $::env(DESIGN_TOP)
 
@@ -18,17 +19,84 @@ proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Port cells: a buffer on every input and output but the clocks, which get theirs after the
+# tree is built. Global placement moves each to its pin, so that the block's own wire lies
+# behind a cell of ours at every port.
+create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L" && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            $inst rename "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
+        }
+    }
+}
+
+# Spare cells for metal-only fixes, about 1% of the logic cells, in sixteen clusters: each bank
+# channel, four along the spine and two in each side zone. Global placement puts each cluster
+# in place. Every input is tied low; the flip-flops are clocked from core_clk and become sinks
+# of the tree's nearest leaf, since a flip-flop with no clock leaves its pins unconstrained.
+set spare_kinds {
+    inv INVx2 3 buf BUFx2 3 nand2 NAND2x1 3 nor2 NOR2x1 3 aoi21 AOI21x1 2 oai21 OAI21x1 2
+    ao22 AO22x1 2 aoi22 AOI22x1 1 oai22 OAI22x1 1 flop SDFHx1 2
+}
+set spare_clusters {}
+for {set bank 0} {$bank < 8} {incr bank} {
+    lappend spare_clusters bank$bank
+}
+lappend spare_clusters spine0 spine1 spine2 spine3 west0 west1 east0 east1
+set core_clock_net [$block findNet core_clk]
+set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+foreach cluster $spare_clusters {
+    set cells {}
+    foreach {kind cell count} $spare_kinds {
+        for {set index 0} {$index < $count} {incr index} {
+            set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+            lappend cells [odb::dbInst_create $block $master spare_${cluster}_${kind}_$index]
+        }
+    }
+    # One tie cell for each half of the cluster
+    set half [expr {([llength $cells] + 1) / 2}]
+    foreach part {0 1} {
+        set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie_$part]
+        set tie_net [odb::dbNet_create $block spare_${cluster}_tie_net_$part]
+        [$tie findITerm L] connect $tie_net
+        foreach inst [lrange $cells [expr {$part * $half}] [expr {($part + 1) * $half - 1}]] {
+            foreach mterm [[$inst getMaster] getMTerms] {
+                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getName] eq "CLK"} {
+                    [$inst findITerm CLK] connect $core_clock_net
+                } else {
+                    [$inst findITerm [$mterm getName]] connect $tie_net
+                }
+            }
+        }
+    }
+}
+
 # Macros by bank. Each bank's three SRAMs share the bank's instance path, and the
 # number in that path is the bank index.
 set role_of_master {fakeram_256x128 bitmap fakeram_256x64 mask fakeram7_256x32 state}
 set cell_area 0.0
 set macro_area 0.0
+array set class_area {port 0.0 spare 0.0}
+array set class_count {port 0 spare 0}
 array set bank_macro {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {![$master isBlock]} {
         set cell_area [expr {$cell_area + $area}]
+        foreach class {port spare} pattern {port_buffer_* spare_*} {
+            if {[string match $pattern [$inst getName]]} {
+                set class_area($class) [expr {$class_area($class) + $area}]
+                incr class_count($class)
+            }
+        }
         continue
     }
     set macro_area [expr {$macro_area + $area}]
@@ -41,7 +109,8 @@ foreach inst [$block getInsts] {
 }
 set banks [lsort -integer [array names bank_path]]
 set bank_count [llength $banks]
-utl::info FLW 2 "$bank_count banks, cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
+utl::info FLW 2 [format "%d banks, cells %.0f um2 (%d port buffers %.1f um2, %d spare cells %.1f um2), macros %.0f um2" \
+    $bank_count $cell_area $class_count(port) $class_area(port) $class_count(spare) $class_area(spare) $macro_area]
 
 # Logic area of one bank, from the cells under its instance path
 set bank_cell_area 0.0
@@ -267,6 +336,8 @@ place_edge_pins {core_clk core_rst_n} north [expr {$best_channel - 1.0}] [expr {
 
 set numbers [open $build/reports/floorplan.txt w]
 puts $numbers [format "cells %.0f um2, SRAMs %.0f um2, utilization %.2f%%" $cell_area $macro_area [expr {100 * $utilization}]]
+puts $numbers [format "of the cells: %d port buffers %.1f um2, %d spare cells %.1f um2" \
+    $class_count(port) $class_area(port) $class_count(spare) $class_area(spare)]
 puts $numbers [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" [expr {$core_width + 2 * $margin}] \
     [expr {$core_height + 2 * $margin}] $core_width $core_height [expr {$core_width / $core_height}]]
 puts $numbers [format "bank rows %.2f um, spine %.2f um, bank pitch %.3f um, channel %.3f um, zones %.2f um, keep-out %.1f um" \

@@ -26,10 +26,10 @@ FLOW_KIT_LIBS := $(foreach lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_
                  $(addprefix $(FLOW_PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib)
 HASH_lib := $(shell echo $(FLOW_KIT_LIBS) | sha256sum | cut -c1-32)
 HASH_synth := $(call flow_hash,$(HASH_lib),flow/synth.tcl $(RTL_FILES))
-HASH_floorplan := $(call flow_hash,$(HASH_synth),flow/floorplan.tcl)
+HASH_floorplan := $(call flow_hash,$(HASH_synth),flow/floorplan.tcl flow/libraries.tcl)
 HASH_pdn := $(call flow_hash,$(HASH_floorplan),flow/pdn.tcl)
 HASH_scan := $(call flow_hash,$(HASH_pdn),flow/scan.tcl)
-HASH_global_place := $(call flow_hash,$(HASH_scan),flow/global_place.tcl flow/libraries.tcl $(FLOW_CONSTRAINTS))
+HASH_global_place := $(call flow_hash,$(HASH_scan),flow/global_place.tcl flow/port_cells.tcl flow/libraries.tcl $(FLOW_CONSTRAINTS))
 HASH_place := $(call flow_hash,$(HASH_global_place),flow/place.tcl flow/layout_image.tcl)
 
 .PHONY: synth floorplan pdn scan global-place place flow-ci check-floorplan check-floorplan-broken FORCE
@@ -91,9 +91,14 @@ check-floorplan: $(CHECK_DB)
 	  > $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
 
-# The same check on a copy with one SRAM turned the wrong way, which it must reject
+# The same check on two broken copies, which it must reject: one SRAM turned the wrong way,
+# and one spare flip-flop cut from its clock
 check-floorplan-broken: $(CHECK_DB)
-	CHECK_DB=$(CHECK_DB) BREAK_FLOORPLAN=1 $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(FLOW_BUILD)/reports/check_floorplan_broken.txt 2>&1; status=$$?; \
-	  grep -E '^(BROKEN|PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/reports/check_floorplan_broken.txt; \
-	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a broken floorplan"; exit 1; fi
+	@status=0; for case in FLOORPLAN:orientation SPARES:spare_cells; do \
+	  variable=$${case%%:*}; expected=$${case#*:}; report=$(FLOW_BUILD)/reports/check_floorplan_broken_$$expected.txt; \
+	  env CHECK_DB=$(CHECK_DB) BREAK_$$variable=1 $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $$report 2>&1; result=$$?; \
+	  grep -E '^(BROKEN|FAIL|check_floorplan|Error)' $$report; \
+	  if [ $$result -eq 0 ] || ! grep -q "^FAIL $$expected" $$report; then \
+	    echo "check_floorplan passed a broken copy ($$expected)"; status=1; \
+	  else echo "check-floorplan-broken: $$expected rejected as expected"; fi; \
+	done; exit $$status

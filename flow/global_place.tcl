@@ -11,18 +11,83 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# A buffer at every port, so that each port sees one known cell
-buffer_ports -inputs -outputs
-
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-estimate_parasitics -placement
 
-# Scan chains: eight on core_clk flops and one on hclk flops, each stitched along a
-# serpentine through the die so that neighbours in a chain are neighbours in the layout
 set block [ord::get_db_block]
 proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+source flow/port_cells.tcl
+
+# Port buffers to their pins
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+            place_beside_pin [$iterm getInst] $bterm
+            incr port_buffers
+        }
+    }
+}
+utl::info FLW 33 "$port_buffers port buffers placed at their pins"
+
+# Spare clusters: each bank's channel between its bitmap and its stack, four points along
+# the spine under the bank columns, and two in each side zone level with the bank rows
+set core [$block getCoreArea]
+array set bitmap_box {}
+array set stack_box {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    regexp {bank[^.]*?([0-9]+)} [$inst getName] -> bank
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set bitmap_box($bank) [$inst getBBox]
+    } elseif {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set stack_box($bank) [$inst getBBox]
+    }
+}
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set zone [expr {round(24.084 * [$block getDbUnitsPerMicron])}]
+foreach bank [array names bitmap_box] {
+    set bitmap $bitmap_box($bank)
+    set cluster_point(bank$bank) [list [expr {([$bitmap xMax] + [$stack_box($bank) xMin]) / 2}] \
+        [expr {([$bitmap yMin] + [$bitmap yMax]) / 2}]]
+    if {$bank < 4} {
+        set cluster_point(spine$bank) [list [expr {([$bitmap xMin] + [$stack_box($bank) xMax]) / 2}] $middle_y]
+    }
+}
+set north_y [expr {([$bitmap_box(0) yMin] + [$bitmap_box(0) yMax]) / 2}]
+set south_y [expr {([$bitmap_box(4) yMin] + [$bitmap_box(4) yMax]) / 2}]
+set cluster_point(west0) [list [expr {[$core xMin] + $zone / 2}] $north_y]
+set cluster_point(west1) [list [expr {[$core xMin] + $zone / 2}] $south_y]
+set cluster_point(east0) [list [expr {[$core xMax] - $zone / 2}] $north_y]
+set cluster_point(east1) [list [expr {[$core xMax] - $zone / 2}] $south_y]
+
+# Each cluster's cells in a small block round its point, legalized with the rest
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spare_count 0
+array set cluster_index {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z]+[0-9])_} [$inst getName] -> cluster]} continue
+    if {![info exists cluster_point($cluster)]} {
+        utl::error FLW 34 "no place for the spare cluster $cluster"
+    }
+    set index [incr cluster_index($cluster)]
+    lassign $cluster_point($cluster) x y
+    set x [expr {$x + (($index % 3) - 1) * 2 * [[$inst getMaster] getWidth]}]
+    set y [expr {$y + (($index / 3) - 4) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr spare_count
+}
+utl::info FLW 35 "$spare_count spare cells in [array size cluster_index] clusters"
+estimate_parasitics -placement
+
+# Scan chains: eight on core_clk flops and one on hclk flops, each stitched along a
+# serpentine through the die so that neighbours in a chain are neighbours in the layout.
+# The spare flip-flops stay off the chains, with their inputs tied.
 
 # The port that clocks a pin, found through clock gates and buffers
 proc clock_port {iterm} {
@@ -43,7 +108,7 @@ proc clock_port {iterm} {
 
 set domain_flops [dict create core_clk {} hclk {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_port [$inst findITerm CLK]]
     if {![dict exists $domain_flops $clock]} {
         utl::error FLW 30 "[$inst getName] is clocked from '$clock'"
@@ -157,11 +222,17 @@ set chains $ordered
 
 # Stitch: scan_in to the head, each QN to the next SI, the tail's QN through a buffer to
 # scan_out. The RTL ties scan_out low, so its driver is removed first.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set report [open $build/reports/scan_chains.txt w]
 set chain 0
 foreach members $chains {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # A buffer at the scan input's pin drives the wire to the head
+    set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+    set in_buffer [odb::dbInst_create $block $buffer_master "port_buffer_scan_in_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm A] connect [$in_bterm getNet]
+    [$in_buffer findITerm Y] connect $previous
+    place_beside_pin $in_buffer $in_bterm
     foreach inst $members {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
@@ -183,11 +254,10 @@ foreach members $chains {
         odb::dbNet_destroy $upstream_net
     }
     set tail [lindex $members end]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_scan_out_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[$tail getLocation]
-    $buffer setPlacementStatus PLACED
+    place_beside_pin $buffer [$block findBTerm "scan_out\[$chain\]"]
 
     set clock [dict get $domain_of [lindex $members 0]]
     set head [string map {\\ {}} [[lindex $members 0] getName]]
@@ -204,6 +274,22 @@ foreach members $chains {
 }
 close $report
 global_connect
+
+# Spare logic cells and their ties are left alone by repair from here on. The spare
+# flip-flops are not, since the tree builder stops on a sink it may not touch, and neither
+# are the port buffers, since repair must buffer the nets into them. This comes after
+# global_connect, which skips such cells.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![string match spare_*_flop_* $name]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_tie_net_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 
 # CI checks. Every constraint matches an object, every endpoint is constrained, every
 # macro is legal and every supply pin is on the grid.

@@ -68,6 +68,7 @@ def main(plain, output):
     clocks, uncertainty, derates, cases, drivers, loads = [], [], [], [], defaultdict(list), defaultdict(list)
     delays = defaultdict(list)
     internal = 0
+    limits = 0
     widths = defaultdict(int)
     for line in commands(plain):
         word = line.split()[0]
@@ -105,6 +106,9 @@ def main(plain, output):
             if not match:
                 raise SystemExit(f"error: port delay not understood: {line}")
             delays[(match.group(4), word)].append((match.group(2), match.group(3), number(match.group(1))))
+        elif word == "set_max_transition":
+            # The block's own bound on its output transitions, which its model's tables already meet
+            limits += 1
         elif word in INTERNAL:
             if ports_in(line):
                 raise SystemExit(f"error: exception on a port: {line}")
@@ -178,7 +182,7 @@ def main(plain, output):
     with open(output, "w") as sdc:
         sdc.write("\n".join(text) + "\n")
     print(f"{output}: {len(clocks)} clocks, {len(covered)} ports with budgets, "
-          f"{internal} exceptions inside the block left out")
+          f"{internal} exceptions inside the block and {limits} transition limits of its own left out")
 
 
 if __name__ == "__main__":

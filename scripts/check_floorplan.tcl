@@ -37,6 +37,13 @@ if {[info exists ::env(BREAK_FLOORPLAN)] && $::env(BREAK_FLOORPLAN)} {
     }
 }
 
+# A spare flip-flop cut from its clock, which the spare check must find
+if {[info exists ::env(BREAK_SPARES)] && $::env(BREAK_SPARES)} {
+    set spare [$block findInst spare_bank0_flop_0]
+    puts "BROKEN COPY: [$spare getName] cut from its clock"
+    [$spare findITerm CLK] disconnect
+}
+
 # Targets
 set target_utilization 0.56
 set utilization_tolerance 0.015
@@ -266,9 +273,10 @@ proc next_in_chain {net} {
     return $found
 }
 
+# Spare flip-flops (spare_*) stay off the chains and are checked with the other spares below
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -307,6 +315,56 @@ if {$chained != $scan_flops} {
     lappend chain_faults "$chained of $scan_flops scan flops are on a chain"
 }
 check scan_chains [expr {[llength $chain_faults] == 0}] "lengths $lengths, [llength $chain_faults] faults [lrange $chain_faults 0 4]"
+
+# Spare cells: about 1% of the logic cells, in every cluster, each input on a tie-low net and
+# each output open, and every spare flip-flop clocked from core_clk and off the chains
+set spares {}
+set logic_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        if {![string match spare_*_tie_* [$inst getName]]} {
+            lappend spares $inst
+        }
+    } elseif {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && ![string match port_buffer_* [$inst getName]]} {
+        incr logic_cells
+    }
+}
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+set spare_faults {}
+set clusters {}
+set spare_flops 0
+foreach inst $spares {
+    regexp {^spare_([a-z]+[0-9])_} [$inst getName] -> cluster
+    dict incr clusters $cluster
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK"} {
+            incr spare_flops
+            if {[clock_port $iterm] ne "core_clk"} {
+                lappend spare_faults "[plain [$inst getName]] is not clocked from core_clk"
+            }
+        } elseif {[$iterm isInputSignal] && ![tied_low $iterm]} {
+            lappend spare_faults "[plain [$inst getName]]/$pin is not tied low"
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            lappend spare_faults "[plain [$inst getName]]/$pin drives a load"
+        }
+    }
+}
+set share [expr {$logic_cells ? 100.0 * [llength $spares] / $logic_cells : 0}]
+if {[dict size $clusters] != 16 || $share < 0.9} {
+    lappend spare_faults [format "%d spares in %d clusters, %.2f%% of %d logic cells" [llength $spares] [dict size $clusters] $share $logic_cells]
+}
+check spare_cells [expr {[llength $spare_faults] == 0}] [format "%d spare cells (%d flip-flops) in %d clusters, %.2f%% of %d logic cells, %d faults %s" \
+    [llength $spares] $spare_flops [dict size $clusters] $share $logic_cells [llength $spare_faults] [lrange $spare_faults 0 4]]
 
 # Routing layers kept in the database by the flow's set_routing_layers
 set tech [$block getTech]

@@ -62,3 +62,33 @@ design-targets-broken:
 	  if [ $$status -eq 0 ] || ! grep -q '^FAIL slvt_share' $(CHECK_DIR)/design_targets_broken.log \
 	    || ! grep -q '^FAIL core_clk_skew' $(CHECK_DIR)/design_targets_broken.log; then \
 	    echo "design_targets passed a broken copy"; exit 1; fi; echo "design-targets-broken: rejected as expected"
+
+# Clock leaf nets of the routed design before the ECO and at the end, each listed worst first
+# by sink slew at TT, for the run records
+.PHONY: clock-leaves
+clock-leaves:
+	@$(MAKE) --no-print-directory $(HANDOFF_BUILD)/lib/done
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for stage in before_eco:route.odb:eco_before.spef final:final.odb:final.spef; do \
+	  name=$${stage%%:*}; files=$${stage#*:}; db=$(FLOW_BUILD)/$${files%%:*}; spef=$(FLOW_BUILD)/$${files#*:}; \
+	  env LEAVES_CORNER=SS LEAVES_LIB_DIR=$(FLOW_LIB) LIB_DIR=$(FLOW_LIB) LEAVES_DB=$$db LEAVES_SPEF=$$spef \
+	    LEAVES_TSV=$(CHECK_DIR)/clock_leaves_$${name}_SS.tsv openroad -no_init -exit scripts/clock_leaves.tcl \
+	    > $(CHECK_DIR)/clock_leaves_$${name}_SS.log 2>&1 || status=1; \
+	  env LEAVES_CORNER=TT LEAVES_LIB_DIR=$(HANDOFF_BUILD)/lib LIB_DIR=$(FLOW_LIB) LEAVES_DB=$$db LEAVES_SPEF=$$spef \
+	    LEAVES_TSV=$(CHECK_DIR)/clock_leaves_$${name}_TT.tsv LEAVES_JOIN=$(CHECK_DIR)/clock_leaves_$${name}_SS.tsv \
+	    LEAVES_REPORT=$(CHECK_DIR)/clock_leaves_$$name.txt openroad -no_init -exit scripts/clock_leaves.tcl \
+	    > $(CHECK_DIR)/clock_leaves_$${name}_TT.log 2>&1 || status=1; \
+	  echo "$$name:"; cat $(CHECK_DIR)/clock_leaves_$$name.txt 2>/dev/null || status=1; \
+	done; exit $$status
+
+# Hold slack at FF from the global-route estimate and from the extracted parasitics, endpoint
+# by endpoint, on the final database (runs/hold_margin.rst)
+.PHONY: hold-compare
+hold-compare:
+	@mkdir -p $(CHECK_DIR)
+	@for mode in global spef; do \
+	  env HOLD_MODE=$$mode HOLD_DB=$(FLOW_BUILD)/final.odb HOLD_SPEF=$(FLOW_BUILD)/final.spef LIB_DIR=$(FLOW_LIB) \
+	    PLATFORM_DIR=$(FLOW_PLATFORM) HOLD_OUT=$(CHECK_DIR)/hold_$$mode.tsv openroad -no_init -exit scripts/hold_compare.tcl \
+	    > $(CHECK_DIR)/hold_$$mode.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/hold_compare.py $(CHECK_DIR)/hold_global.tsv $(CHECK_DIR)/hold_spef.tsv | tee $(CHECK_DIR)/hold_compare.txt

@@ -99,15 +99,21 @@ foreach inst [$block getInsts] {
         set class "clock tree"
     } elseif {[string match hold* $name]} {
         set class "hold buffers"
-    } elseif {[regexp {^(place|rebuffer|split|clone|input|output|wire|max_)[0-9_]} $name] || [regexp {^(input|output)[0-9]+$} $name]} {
-        set class "repair and port buffers"
+    } elseif {[string match port_buffer_* $name]} {
+        set class "port cells"
+    } elseif {[string match spare_*_tie_* $name]} {
+        set class "spare ties"
+    } elseif {[string match spare_* $name]} {
+        set class "spare cells"
+    } elseif {[regexp {^(place|rebuffer|split|clone|input|output|wire|max_)[0-9_]} $name]} {
+        set class "repair buffers"
     } else {
         set class logic
     }
     dict incr classes $class
 }
 set listed {}
-foreach class {logic "clock tree" "hold buffers" "repair and port buffers" taps fill SRAM} {
+foreach class {logic "clock tree" "hold buffers" "repair buffers" "port cells" "spare cells" "spare ties" taps fill SRAM} {
     set count [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
     lappend listed "$class $count"
 }
