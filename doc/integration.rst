@@ -16,8 +16,9 @@ database differs from the release run's only by threshold swaps of 32 cells and
 of the filler cells beside them. Run 8 failed sign-off only on the clock slew
 at TT, where four register clock pins reach 60.1 ps against a limit of 60 ps,
 and the swaps were made for it in the clock tree of the completion queues.
-Every SRAM has a typical view only, so each figure that rests on SRAM timing or
-SRAM power is marked as an estimate.
+Figures marked run 9 come from the release run's own database. Every SRAM has a
+typical view only, so each figure that rests on SRAM timing or SRAM power is
+marked as an estimate.
 
 Outline
 =======
@@ -166,15 +167,16 @@ clocks must fit within them.
 
 Both clocks must run while either reset is asserted. The wait of 16 hclk cycles
 after a fabric reset (see Resets) holds for a ``core_clk`` period of up to
-2.5 ns.
+2.5 ns. The testbench runs its fabric reset case at 909 ps and at 2.5 ns, and
+with the wait cut to one cycle the case fails at both.
 
 Clock insertion
 ---------------
 
 The block builds its own tree from each clock pin. ``core_clk`` runs unbuffered
 for about 100 um from its pin to the root buffer of the tree. The table gives
-the insertion from the pin to the registers for a rising edge. The Liberty
-model counts its clock tree paths from the edge at the pin with no driver.
+the insertion from the pin to the registers for a rising edge. Both Liberty
+views count their clock tree paths from the edge at the pin with no driver.
 Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the pin.
 
 .. list-table::
@@ -212,11 +214,11 @@ Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the pin.
 
 Sign-off counts every port budget from the mean arrival at the block's
 registers. The integration SDC counts the same budgets from the edge at the
-block's clock pin, and every arc of the Liberty model already holds the
+block's clock pin, and every arc of the Liberty views already holds the
 block's insertion. The two agree when the top's tree brings the clock to the
 block's pin earlier than to the top's own registers on the port paths, by the
-insertion that the model gives. Sign-off split the budgets at the mean arrival
-in the table. The top timed with the model and propagated
+insertion that the views give. Sign-off split the budgets at the mean arrival
+in the table. The top timed with the views and propagated
 clocks then sees the block's registers clocked together with its own, as
 sign-off assumed.
 
@@ -308,15 +310,16 @@ core_clk, which has no effect in functional mode, where the SDC holds it at 0.
 The minimum delays are zero. With the clocks balanced as under Clock insertion,
 an input may change from the edge at the top's registers on, and an output may
 change from the same edge on, so the top meets hold on its own side of each
-port. The Liberty model shows the outputs changing later than they can (see
-Limits of the views), so the top must keep extra hold margin behind them.
+port. The early Liberty view gives the earliest change of every output (see
+Liberty views), so the top's hold check on paths from the block needs no
+margin beyond its own.
 
 The block was timed with a ``BUFx4_ASAP7_75t_L`` driving every input, clocks
 included, and 5 fF on every output. The top must drive each input from a buffer
 at least that strong next to the pin, and buffer each output at the pin when
-its load is larger. The Liberty gives the pin capacitances below. An output's
-capacitance is the block's own wire from its driver to the port, which the top's
-timer adds to the load of that port.
+its load is larger. Both Liberty views give the pin capacitances below. An
+output's capacitance is the block's own wire from its driver to the port, which
+the top's timer adds to the load of that port.
 
 .. list-table::
    :header-rows: 1
@@ -517,11 +520,11 @@ SRAMs (run 8, estimate). That is about 143 mA per rail, or about 5.7 mA per
 feed point on average. The SRAM powers are stated figures on a typical-only
 model, so the power and the IR drop are both estimates.
 
-The Liberty gives the block's leakage from the timer's power report, taken with
-the timer's default activity, as 3,680, 3,155 and 3,128 uW at SS, TT and FF
-(run 8, estimate). Its SRAM part comes from the typical-only model at every
-corner. Sign-off's power on the workload holds 3.17 mW of leakage at TT (run 8,
-estimate).
+Both Liberty views give the block's leakage from the timer's power report,
+taken with the timer's default activity, as 3,680, 3,155 and 3,128 uW at SS, TT
+and FF (run 8, estimate). Its SRAM part comes from the typical-only model at
+every corner. Sign-off's power on the workload holds 3.17 mW of leakage at TT
+(run 8, estimate).
 
 Routing over the block
 ======================
@@ -600,13 +603,13 @@ Hand-off views
 
 Every view is made by ``make handoff`` from the flow's final database and
 parasitics, under ``build/handoff``, and checked there (see Checks of the
-views). ``make handoff-record`` copies the small views (LEF, Liberty, SDC and
-pin order) into ``handoff/`` for commit. ``make signoff`` builds the views
-before the sign-off checks, and sign-off's rebuilt check holds the committed
-small views to the rebuild. The GDS, the netlists and the SPEF are built only
-and are not committed. The views of record are built from the release run's
-database, and the release 1.0 run record names the commit. The committed views
-name their generator in their first line.
+views). ``make handoff-record`` copies the small views (LEF, the Liberty views,
+SDC and pin order) into ``handoff/`` for commit. ``make signoff`` builds the
+views before the sign-off checks, and sign-off's rebuilt check holds the
+committed small views to the rebuild. The GDS, the netlists and the SPEF are
+built only and are not committed. The views of record are built from the
+release run's database, and the release 1.0 run record names the commit. The
+committed views name their generator in their first line.
 
 .. list-table::
    :header-rows: 1
@@ -626,11 +629,12 @@ name their generator in their first line.
        obstructions described under Routing over the block, with no antenna
        figures
    * - Liberty
-     - ``handoff/einbeck_brs_SS.lib``, ``handoff/einbeck_brs_TT.lib``,
-       ``handoff/einbeck_brs_FF.lib``
-     - timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C), with the die's area as the cell's area, the leakage
-       given under Power, and VDD and VSS as supply pins
+     - ``handoff/einbeck_brs_SS_early.lib``,
+       ``handoff/einbeck_brs_SS_late.lib``, and the same two for TT and FF
+     - early and late timing views of the ports at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), each with the die's area as the
+       cell's area, the leakage given under Power, and VDD and VSS as supply
+       pins (see Liberty views)
    * - netlist
      - ``einbeck_brs.v`` and ``einbeck_brs_physical.v``, built only
      - the final Verilog netlist with the scan chains stitched, once without
@@ -655,51 +659,114 @@ The SPEF is the flow's own extraction, which uses sign-off's RC rules and via
 resistances. On run 8 it equalled sign-off's SPEF at every corner but for the
 date line.
 
-Liberty model
+Liberty views
 -------------
 
-The model is a black box of the ports. Every arc counts from the clock edge at
-the block's pin with no driver and holds the block's insertion (see Clock
-insertion). No port path passes through an SRAM. The delays inside already
-carry sign-off's derates, so the integration SDC sets a derate of 1.0 on the
-model and derates only the top's own cells and wires. Any SRAM or power figure
-in the model rests on the typical-only SRAM model and is an estimate.
+The block's timing at each corner comes as a pair of Liberty files, an early
+and a late view of the same black box of the ports. A Liberty arc has one delay
+table, so a single library cannot give both the earliest and the latest change
+of an output, and timers take a min and a max library for that purpose.
+The two views have the same pins, pin capacitances, arcs, setup and hold checks,
+clock tree paths, area and leakage. They differ only in the clock-to-output
+arcs. The early view gives the earliest change of every output and the
+transition at the port with it, and the late view the latest change and its
+transition. The pair replaces the single file of each corner
+(``einbeck_brs_SS.lib`` and so on), which gave the latest clock-to-output only.
 
-Limits of the views
--------------------
+Read both views of the one corner that a session times, the early one as the
+min library and the late one as the max library. In OpenROAD or OpenSTA, for
+SS:
 
-The integrator must allow for the following, which the views do not show.
+.. code-block:: tcl
 
-The Liberty has one clock-to-output per arc, the latest. In the flat block the
-earliest change on an output comes sooner, by the amounts below. A hold check
-at the top against the model is therefore optimistic by that much. The top must
-keep that much hold margin on paths from the block's outputs, or time them flat
-with the netlist and the SPEF.
+   read_liberty -min handoff/einbeck_brs_SS_early.lib
+   read_liberty -max handoff/einbeck_brs_SS_late.lib
+
+OpenSTA then takes the hold checks, the earliest clock-to-output with its
+transition, and the pin capacitances on min paths from the early view, and the
+setup checks, the latest clock-to-output with its transition, and the pin
+capacitances on max paths from the late view. We confirmed this on OpenROAD
+26Q2 with copies of the views whose values had been marked. Other timers read
+such a pair as a min and a max library, or as the early and late library sets
+of a delay corner, but only OpenSTA has been run on the views.
+Either view read alone times both setup and hold, so a top that reads only the
+late view is back to an optimistic hold check on the block's outputs.
+
+Every arc counts from the clock edge at the block's pin with no driver and
+holds the block's insertion (see Clock insertion). No port path passes through
+an SRAM. The delays inside already carry sign-off's derates (5% on-chip
+variation), so the integration SDC sets a derate of 1.0 on the views and
+derates only the top's own cells and wires. Any SRAM or power figure in the
+views rests on the typical-only SRAM model and is an estimate.
+
+The views of a corner are written in a session of their own, with only that
+corner's libraries loaded. ``write_timing_model`` gives the late view's
+clock-to-output tables. The early view takes the same tables, each shifted by
+the difference between the latest and the earliest arrival at its port. In both
+views the transition tables give the transition at the port, behind the
+block's own wire, with the 5 fF of the constraints. At other loads they follow
+the output driver's table, with the wire's part added in quadrature.
+
+The earliest change on an output comes sooner than the latest by the amounts
+below, which a top timed with the late view alone would miss in its hold check.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - corner
-     - functional outputs, earlier by (ps, run 8)
-     - scan outputs, earlier by up to (ps, run 8)
+     - functional outputs, earlier by (ps, run 9)
+     - scan outputs, earlier by (ps, run 9)
    * - SS
-     - 30.6 to 81.8
-     - 92.6
+     - 30.5 to 81.6
+     - 33.0 to 92.6
    * - TT
-     - 20.8 to 59.8
-     - 71.2
+     - 20.8 to 59.5
+     - 23.2 to 71.2
    * - FF
-     - 15.5 to 47.8
-     - 59.6
+     - 15.5 to 47.3
+     - 17.4 to 59.6
 
-The model's output transition is that of the block's output driver, not the one
-at the port. Run 8's views and their check do not give the transition at the
-ports, so the figures here are run 6's. Behind the block's own wire the ports
-saw up to 105 ps on ``rel_msg`` and 526 ps on ``scan_out`` at SS with 5 fF
-(run 6). The block's wire to the scan outputs has more capacitance on run 8
-than on run 6, so the transition on ``scan_out`` can now be larger. The top's
-timing of the first cell behind such a port is optimistic accordingly.
+Behind the block's wire the outputs are slow to change, above all the scan
+outputs. The views carry these transitions, so the top times its first cell
+behind each port with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - outputs, largest transition with 5 fF (ps, run 9)
+     - SS
+     - TT
+     - FF
+   * - ``rel_valid``, ``rel_msg``, ``rsp_valid``, ``rsp_status``
+     - 103.9
+     - 77.4
+     - 67.3
+   * - ``scan_out[0]`` to ``scan_out[8]``
+     - 683.5
+     - 652.7
+     - 635.2
+   * - other outputs
+     - 53.6
+     - 37.0
+     - 28.6
+
+Limits of the views
+-------------------
+
+The integrator must allow for the following, which the views do not show.
+
+The views and their check cover the functional mode, with ``scan_en`` at 0.
+The scan ports' arcs are timed there too, but the ports' timing in shift mode
+rests on sign-off's shift-mode timing of the flat block. The flat block cannot
+be timed port to port in shift, because a clock gate held in test enable passes
+no edge in the timer and most chains start behind one.
+
+The views were checked with 5 fF on every output. At another load the
+clock-to-output comes from the output driver's table, which takes the block's
+wire as lumped, and the transition from that table with the wire's part added
+in quadrature, so both are estimates there.
 
 The GDS holds no layout for the SRAMs. The LEF has no antenna figures, so the
 top's antenna check sees none for the block's pins.
@@ -710,10 +777,16 @@ Checks of the views
 ``make handoff`` runs our own check of the views against the routed database
 and the flat block's timing. It covers the following.
 
-- Liberty. Setup, hold and latest clock-to-output of every timed port, timed
-  on the model with the integration SDC, are within 2 ps of the flat block at
-  each corner. The worst difference on run 8 was 0.64, 0.61 and 0.43 ps at SS,
-  TT and FF.
+- Liberty pair. The early and late views of each corner hold the same pins,
+  arcs, checks, clock tree paths and attributes, and no earliest
+  clock-to-output table lies above the latest.
+- Liberty timing. The two views of a corner, read with ``-min`` and ``-max`` as
+  a black box with the integration SDC, give every timed port's setup and hold,
+  every output's earliest and latest clock-to-output and its transition at
+  either within 2 ps of the flat block at each corner in the functional mode,
+  scan ports included. The flat block is timed from the database and the SPEF
+  with the functional constraints and sign-off's derates. The worst differences
+  are below.
 - LEF. Size, pins, layers and shapes against the database, the pin list against
   the LEF, the pin sides given under Pins, and the obstructions.
 - GDS. Top cell, size, and pin labels and shapes against the LEF.
@@ -722,8 +795,39 @@ and the flat block's timing. It covers the following.
 - Netlists and SPEF. Each equals its source, and the physical netlist holds
   every instance of the database.
 
-``make handoff-check-broken`` breaks a copy of the Liberty, LEF, pin list, GDS
-and SDC in turn, and the check has been seen to reject each of them. The check
-does not compare the model's pin capacitances, area, leakage or clock tree
-paths with the database, and it counts the physical netlist's instances without
-comparing them cell by cell.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 20 20 16
+
+   * - worst difference to the flat block (ps, run 9)
+     - setup
+     - hold
+     - earliest clock-to-output
+     - latest clock-to-output
+     - transition
+   * - SS
+     - 0.23
+     - 0.17
+     - 0.65
+     - 0.64
+     - below 0.01
+   * - TT
+     - 0.13
+     - 0.06
+     - 0.61
+     - 0.61
+     - below 0.01
+   * - FF
+     - 0.05
+     - 0.04
+     - 0.44
+     - 0.43
+     - below 0.01
+
+``make handoff-check-broken`` breaks a copy of the views in six ways in turn: a
+setup check in the late view at SS, the early views with their arcs replaced by
+the late ones at every corner, the LEF, the pin list, the GDS and the SDC. The
+check has been seen to reject each of them (run 9). It does not compare the
+views' pin capacitances, area, leakage or clock tree paths with the database,
+and it counts the physical netlist's instances without comparing them cell by
+cell.

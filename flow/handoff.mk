@@ -8,10 +8,12 @@ HANDOFF_BUILD ?= build/handoff
 HANDOFF_PARASITICS ?= $(HANDOFF_BUILD)/parasitics
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS := SS TT FF
-# The flow's outputs are named by their absolute paths, so that make takes them as they stand
-# and never calls the flow's own rules for them
-HANDOFF_DB := $(abspath $(FLOW_BUILD)/final.odb)
-HANDOFF_GDS := $(abspath $(FLOW_BUILD)/final.gds)
+# The flow's outputs are named by their absolute paths with a '/./' in them, so that make takes
+# them as they stand and never calls the flow's own rules for them, also when FLOW_BUILD is
+# itself an absolute path
+HANDOFF_FLOW := $(abspath $(FLOW_BUILD))/.
+HANDOFF_DB := $(HANDOFF_FLOW)/final.odb
+HANDOFF_GDS := $(HANDOFF_FLOW)/final.gds
 HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
 HANDOFF_CHECK := $(HANDOFF_BUILD)/check
 HANDOFF_OPENROAD := openroad -no_init -exit -threads $(HANDOFF_THREADS)
@@ -25,7 +27,7 @@ handoff_drivers = $$(echo $(if $(filter TT,$(1)),$(HANDOFF_BUILD)/lib,$(FLOW_LIB
 HANDOFF_ENV = HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_DB=$(HANDOFF_DB)
 
 HANDOFF_SMALL := $(addprefix $(HANDOFF_BUILD)/,einbeck_brs.lef einbeck_brs_pins.txt einbeck_brs.sdc \
-                   $(foreach corner,$(HANDOFF_CORNERS),einbeck_brs_$(corner).lib))
+                   $(foreach corner,$(HANDOFF_CORNERS),einbeck_brs_$(corner)_early.lib einbeck_brs_$(corner)_late.lib))
 HANDOFF_VIEWS := $(HANDOFF_SMALL) $(addprefix $(HANDOFF_BUILD)/,einbeck_brs.gds einbeck_brs.v einbeck_brs_physical.v \
                    $(foreach corner,$(HANDOFF_CORNERS),einbeck_brs_$(corner).spef))
 HANDOFF_FLAT := $(HANDOFF_CHECK)/database.tsv $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).tsv)
@@ -49,14 +51,14 @@ $(HANDOFF_BUILD)/lib/done:
 	done
 	touch $@
 
-# Timing model of each corner: derated delays, then the model from them
+# Timing model of each corner: derated delays, then the early and the late view from them
 .PRECIOUS: $(HANDOFF_BUILD)/work/%/derated.sdf $(HANDOFF_BUILD)/parasitics/%.spef
 $(HANDOFF_BUILD)/work/%/derated.sdf: $(HANDOFF_DB) $(HANDOFF_PARASITICS)/%.spef flow/handoff_delays.tcl $(HANDOFF_CONSTRAINTS) \
                                      | $(HANDOFF_BUILD)/lib/done
 	$(call handoff_session,delays_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
 	  HANDOFF_LIBS="$(call handoff_libs,$*)" $(HANDOFF_OPENROAD) flow/handoff_delays.tcl)
 
-$(HANDOFF_BUILD)/einbeck_brs_%.lib: $(HANDOFF_BUILD)/work/%/derated.sdf flow/handoff_model.tcl
+$(HANDOFF_BUILD)/einbeck_brs_%_early.lib $(HANDOFF_BUILD)/einbeck_brs_%_late.lib: $(HANDOFF_BUILD)/work/%/derated.sdf flow/handoff_model.tcl
 	$(call handoff_session,model_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
 	  HANDOFF_LIBS="$(call handoff_libs,$*)" $(HANDOFF_OPENROAD) flow/handoff_model.tcl)
 
@@ -76,7 +78,7 @@ $(HANDOFF_BUILD)/einbeck_brs.gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_BUILD)
 	cp $< $@
 
-$(HANDOFF_BUILD)/parasitics/%.spef: $(abspath $(FLOW_BUILD)/final.spef)
+$(HANDOFF_BUILD)/parasitics/%.spef: $(HANDOFF_FLOW)/final.spef
 	@mkdir -p $(HANDOFF_BUILD)/parasitics
 	cp $< $@
 
@@ -105,11 +107,12 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
 	@$(HANDOFF_CHECK_RUN) --work $(HANDOFF_CHECK)/views > $(HANDOFF_CHECK)/check.txt 2>&1; status=$$?; \
 	  cat $(HANDOFF_CHECK)/check.txt; exit $$status
 
-# Each case breaks a copy of one view, and the check must reject it with the lines named here
+# Each case breaks a copy of one kind of view, and the check must reject it with the lines named here
 handoff-check-broken: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
-	@status=0; for case in liberty lef pins gds sdc; do \
+	@status=0; for case in liberty early lef pins gds sdc; do \
 	  case $$case in \
 	    liberty) expected="timing SS" ;; \
+	    early) expected="timing SS,timing TT,timing FF" ;; \
 	    lef) expected="lef against database,pin sides" ;; \
 	    pins) expected="pin order against lef" ;; \
 	    gds) expected="gds pins against lef" ;; \

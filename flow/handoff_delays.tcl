@@ -244,6 +244,19 @@ set_delay_calculator dmp_ceff_elmore
 read_spef $::env(HANDOFF_SPEF)
 set loaded [driver_delays $drivers]
 
+# Transition at each output port behind the block's wire, with the constraints' load, for
+# the model's transition tables (ps and fF)
+set port_slews [open $work/port_slews.tsv w]
+foreach port [all_outputs] {
+    set load [expr {1e15 * ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max])}]
+    foreach edge {rise fall} {
+        foreach side {min max} {
+            puts $port_slews [join [list [get_full_name $port] $edge $side [get_property $port slew_${side}_$edge] $load] \t]
+        }
+    }
+}
+close $port_slews
+
 # The top's driver has one delay into the pin, derated early and late; the lumped late one
 # is taken and the early one follows from the derates.
 set port_lines {}

@@ -12,6 +12,7 @@ from collections import defaultdict
 import klayout.db as kdb
 
 TOLERANCE_PS = 2.0
+QUANTITIES = ("setup", "hold", "early", "late", "early_transition", "late_transition")
 CORNERS = ("SS", "TT", "FF")
 LAYER_MAP_FILE = "platforms/asap7/KLayout/asap7.lyt"
 
@@ -137,16 +138,16 @@ def write_wrapper(liberty, path):
         wrapper.write("\n".join(lines) + "\n")
 
 
-def model_figures(args, corner, liberty, lef, sdc, work):
+def model_figures(args, corner, early, late, lef, sdc, work):
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, f"wrapper_{corner}.v")
-    write_wrapper(liberty, wrapper)
+    write_wrapper(late, wrapper)
     figures = os.path.join(work, f"model_{corner}.tsv")
     if os.path.exists(figures):
         os.remove(figures)
     environment = dict(os.environ, CHECK_SESSION="model", CHECK_CORNER=corner, CHECK_LIBS=args.driver_libs[corner],
-                       CHECK_MODEL=liberty, CHECK_TECH_LEF=args.tech_lef, CHECK_LEF=lef, CHECK_WRAPPER=wrapper,
-                       CHECK_SDC=sdc, CHECK_FIGURES=figures)
+                       CHECK_EARLY=early, CHECK_LATE=late, CHECK_TECH_LEF=args.tech_lef, CHECK_LEF=lef,
+                       CHECK_WRAPPER=wrapper, CHECK_SDC=sdc, CHECK_FIGURES=figures)
     log = os.path.join(work, f"model_{corner}.log")
     with open(log, "w") as output:
         status = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", "scripts/check_handoff_timing.tcl"],
@@ -161,19 +162,24 @@ def check_timing(args, results, views):
         name = f"timing {corner}"
         try:
             flat = read_figures(os.path.join(args.flat, f"flat_{corner}.tsv"))
-            model = model_figures(args, corner, views[f"lib_{corner}"], views["lef"], views["sdc"], args.work)
+            model = model_figures(args, corner, views[f"lib_early_{corner}"], views[f"lib_late_{corner}"], views["lef"],
+                                  views["sdc"], args.work)
         except (OSError, RuntimeError, ValueError, KeyError, subprocess.TimeoutExpired) as error:
             results.check(name, False, f"cannot run: {error}")
             continue
-        compared = [key for key in flat if key[2] != "early"]
-        missing = sorted(key for key in compared if key not in model)
+        missing = sorted(key for key in flat if key not in model)
         extra = sorted(key for key in model if key not in flat)
-        differences = sorted(((abs(model[key] - flat[key]), key) for key in compared if key in model), reverse=True)
+        differences = sorted(((abs(model[key] - flat[key]), key) for key in flat if key in model), reverse=True)
         off = [(gap, key) for gap, key in differences if gap > TOLERANCE_PS]
-        worst = differences[0] if differences else (0.0, ("none",))
-        detail = (f"{len(compared)} setup, hold and clock-to-out figures of {len({key[0] for key in compared})} ports, "
-                  f"worst {worst[0]:.2f} ps ({' '.join(worst[1])})")
+        worst = {}
+        for gap, key in differences:
+            worst.setdefault(key[2], (gap, key))
+        detail = (f"{len(flat)} figures of {len({key[0] for key in flat})} ports, worst " + ", ".join(
+            f"{kind} {worst[kind][0]:.2f} ps ({worst[kind][1][0]} {worst[kind][1][1]})" for kind in QUANTITIES if kind in worst))
         problems = []
+        absent = [kind for kind in QUANTITIES if not any(key[2] == kind for key in flat)]
+        if absent:
+            problems.append(f"no flat figures of {', '.join(absent)}")
         if off:
             problems.append(f"{len(off)} beyond {TOLERANCE_PS} ps: " + ", ".join(
                 f"{' '.join(key)} model {model[key]:.2f} flat {flat[key]:.2f}" for _, key in off[:5]))
@@ -181,17 +187,87 @@ def check_timing(args, results, views):
             problems.append(f"{len(missing)} missing in the model: {', '.join(' '.join(key) for key in missing[:5])}")
         if extra:
             problems.append(f"{len(extra)} only in the model: {', '.join(' '.join(key) for key in extra[:5])}")
-        results.check(name, not problems and bool(compared), "; ".join(problems) or detail)
-        if not problems:
-            early = [(model[(key[0], key[1], "late", key[3])] - flat[key], key) for key in flat
-                     if key[2] == "early" and (key[0], key[1], "late", key[3]) in model]
-            if early:
-                functional = [gap for gap, key in early if not key[0].startswith("scan_")]
-                gap, key = max(early)
-                results.note(f"early clock-to-out {corner}",
-                             f"the model has one clock-to-output per arc, the latest; in the flat block the earliest "
-                             f"change comes {min(functional):.1f} to {max(functional):.1f} ps before it on the functional "
-                             f"outputs and up to {gap:.1f} ps on the scan outputs ({key[0]} {key[1]})")
+        results.check(name, not problems, "; ".join(problems) or detail)
+        spread = [(flat[(key[0], key[1], "late", key[3])] - value, key) for key, value in flat.items()
+                  if key[2] == "early" and (key[0], key[1], "late", key[3]) in flat]
+        functional = [gap for gap, key in spread if not key[0].startswith("scan_")]
+        scan = [gap for gap, key in spread if key[0].startswith("scan_")]
+        if functional and scan:
+            gap, key = max(spread)
+            results.info(f"clock-to-out spread {corner}",
+                         f"in the flat block the earliest change comes {min(functional):.1f} to {max(functional):.1f} ps "
+                         f"before the latest on the functional outputs and {min(scan):.1f} to {max(scan):.1f} ps on the "
+                         f"scan outputs, most on {key[0]} {key[1]}")
+
+
+# Early and late views of a corner: the same cell, pins and arcs, the same checks and clock
+# tree paths, and no earliest clock-to-output later than the latest
+
+def liberty_tables(path):
+    lines = open(path).read().splitlines()
+    skeleton, tables = [], {}
+    pin = related = kind = table = direction = None
+    for line in lines[2:]:
+        values = re.fullmatch(r'\s*values\("([^"]*)"\);', line)
+        opened = re.fullmatch(r'    pin\("([^"]+)"\) \{', line)
+        if opened:
+            pin, direction = opened.group(1), None
+        elif line.startswith("    bus("):
+            pin = None
+        elif re.fullmatch(r"      direction : (\w+);", line):
+            direction = line.split()[-1].rstrip(";")
+        elif line.strip() == "timing() {":
+            related = kind = None
+        elif re.fullmatch(r'\s*related_pin : "([^"]+)";', line):
+            related = line.split('"')[1]
+        elif re.fullmatch(r"\s*timing_type : (\w+);", line):
+            kind = line.split()[-1].rstrip(";")
+        elif re.fullmatch(r"\s*(\w+)\((\w+)\) \{", line):
+            table = line.strip().split("(")[0]
+        if values:
+            tables[(pin, direction, related, kind, table)] = [float(value) for value in values.group(1).split(",")]
+            line = re.sub(r'values\("[^"]*"\)', "values()", line)
+        skeleton.append(line)
+    return lines[:2], skeleton, tables
+
+
+def check_pairs(results, views):
+    for corner in CORNERS:
+        name = f"liberty pair {corner}"
+        try:
+            heads, skeletons, tables = zip(*(liberty_tables(views[f"lib_{view}_{corner}"]) for view in ("early", "late")))
+        except (OSError, ValueError, KeyError) as error:
+            results.check(name, False, f"cannot read: {error}")
+            continue
+        problems = []
+        for view, head in zip(("early", "late"), heads):
+            if len(head) < 2 or not head[0].startswith(f"/* einbeck_brs at {corner}") or "generated by flow/" not in head[0] \
+                    or head[1] != f"library (einbeck_brs_{corner}_{view}) {{":
+                problems.append(f"{view} view begins {head[:2]}")
+        if skeletons[0] != skeletons[1]:
+            differing = [i for i, (a, b) in enumerate(zip(*skeletons)) if a != b] or [min(map(len, skeletons))]
+            problems.append(f"pins, arcs or attributes differ from line {differing[0] + 3}")
+        early, late = tables
+        arcs = 0
+        later = []
+        for key, values in early.items():
+            pin, direction, related, kind, table = key
+            other = late.get(key)
+            if other is None or len(other) != len(values):
+                problems.append(f"{' '.join(map(str, key))} not alike in both")
+            elif direction == "output" and kind in ("rising_edge", "falling_edge"):
+                if table.startswith("cell_"):
+                    arcs += 1
+                    if any(a > b + 1e-4 for a, b in zip(values, other)):
+                        later.append(f"{pin} {table}")
+            elif values != other:
+                problems.append(f"{pin} {kind} {table} differs")
+        if later:
+            problems.append(f"{len(later)} earliest clock-to-output tables later than the latest: {', '.join(later[:5])}")
+        if not arcs:
+            problems.append("no clock-to-output tables")
+        results.check(name, not problems, f"same pins, arcs, checks and clock tree paths, {arcs} earliest clock-to-output "
+                      f"tables at or before the latest" if not problems else "; ".join(problems[:5]))
 
 
 # Abstract against the database, the pin order and the specification's pin sides
@@ -546,15 +622,22 @@ def break_view(case, views, directory):
     os.makedirs(directory, exist_ok=True)
     broken = dict(views)
     if case == "liberty":
-        text = open(views["lib_SS"]).read()
+        text = open(views["lib_late_SS"]).read()
         start = text.index('pin("arr_flit[5]")')
         at = text.index("timing_type : setup_rising;", start)
         match = re.compile(r'values\("(-?[0-9.]+)"\)').search(text, at)
         value = float(match.group(1))
         text = text[:match.start(1)] + f"{value + 5.0:.5f}" + text[match.end(1):]
-        broken["lib_SS"] = os.path.join(directory, os.path.basename(views["lib_SS"]))
-        open(broken["lib_SS"], "w").write(text)
-        print(f"BROKEN COPY: arr_flit[5] setup at SS from {value:.3f} to {value + 5.0:.3f} ps")
+        broken["lib_late_SS"] = os.path.join(directory, os.path.basename(views["lib_late_SS"]))
+        open(broken["lib_late_SS"], "w").write(text)
+        print(f"BROKEN COPY: arr_flit[5] setup at SS from {value:.3f} to {value + 5.0:.3f} ps in the late view")
+    elif case == "early":
+        for corner in CORNERS:
+            text = open(views[f"lib_late_{corner}"]).read()
+            text = text.replace(f"library (einbeck_brs_{corner}_late)", f"library (einbeck_brs_{corner}_early)")
+            broken[f"lib_early_{corner}"] = os.path.join(directory, os.path.basename(views[f"lib_early_{corner}"]))
+            open(broken[f"lib_early_{corner}"], "w").write(text)
+        print("BROKEN COPY: the early views' arcs replaced by the late ones at SS, TT and FF")
     elif case == "lef":
         text = open(views["lef"]).read()
         pattern = re.compile(r"(  PIN rel_credit\[0\]\n.*?RECT  )(\S+) (\S+) (\S+) (\S+)", re.S)
@@ -612,7 +695,7 @@ def main():
     args = parser.parse_args()
     args.driver_libs = dict(zip(CORNERS, args.driver_libs))
     views = {"lef": "einbeck_brs.lef", "pins": "einbeck_brs_pins.txt", "sdc": "einbeck_brs.sdc", "gds": "einbeck_brs.gds"}
-    views.update({f"lib_{corner}": f"einbeck_brs_{corner}.lib" for corner in CORNERS})
+    views.update({f"lib_{view}_{corner}": f"einbeck_brs_{corner}_{view}.lib" for corner in CORNERS for view in ("early", "late")})
     views.update({f"spef_{corner}": f"einbeck_brs_{corner}.spef" for corner in CORNERS})
     views.update({"netlist": "einbeck_brs.v", "physical": "einbeck_brs_physical.v"})
     views = {key: os.path.join(args.views, name) for key, name in views.items()}
@@ -632,10 +715,13 @@ def main():
         check_gds(args, results, views, lef)
     check_sdc(args, results, views)
     check_copies(args, results, views, database)
+    check_pairs(results, views)
     check_timing(args, results, views)
-    results.note("views", "the model's pin capacitances, area, leakage and clock insertion (clock tree paths) are not "
-                 "compared with the database; its output slew is its driver's, not the port's; the physical netlist "
-                 "is counted, not compared cell by cell; the LEF carries no antenna figures")
+    results.note("views", "the views' pin capacitances, area, leakage and clock insertion (clock tree paths) are not "
+                 "compared with the database; the physical netlist is counted, not compared cell by cell; the LEF "
+                 "carries no antenna figures")
+    results.note("shift mode", "the views and this check time the functional mode; the ports' timing in shift rests on "
+                 "sign-off's shift-mode timing of the flat block")
     print(f"check_handoff: {results.failures} failed" if results.failures else "check_handoff: all passed")
     sys.exit(1 if results.failures else 0)
 

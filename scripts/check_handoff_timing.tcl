@@ -1,4 +1,4 @@
-# Port timing figures of one corner, from the flat block or from its timing model as a black box
+# Port timing figures of one corner, from the flat block or from its early and late views as a black box
 set session $::env(CHECK_SESSION)
 set corner $::env(CHECK_CORNER)
 suppress_message STA 1212
@@ -24,7 +24,8 @@ if {$session eq "flat"} {
     foreach lib $::env(CHECK_LIBS) {
         read_liberty $lib
     }
-    read_liberty $::env(CHECK_MODEL)
+    read_liberty -min $::env(CHECK_EARLY)
+    read_liberty -max $::env(CHECK_LATE)
     read_lef $::env(CHECK_TECH_LEF)
     read_lef $::env(CHECK_LEF)
     read_verilog $::env(CHECK_WRAPPER)
@@ -40,7 +41,8 @@ sta::set_gated_clk_checks_enabled 1
 
 # Figures in ps from the worst path through each port pin: an input's setup as the period less
 # its required arrival, its hold as its earliest allowed change, an output's latest and earliest
-# change. Every time counts from the clock edge at the clock port, with the clock's driver in.
+# change and its transition at either. Every time counts from the clock edge at the clock port,
+# with the clock's driver in.
 proc ps {seconds} {
     return [format %.3f [expr {$seconds * 1e12}]]
 }
@@ -91,6 +93,11 @@ foreach port [names [all_outputs]] {
     dict for {key path} [worst_paths [sta::get_port_pin [get_ports $port]]] {
         lassign $key clock edge side
         dict set figures [list $port $edge [expr {$side eq "max" ? "late" : "early"}] $clock] [$path arrival]
+    }
+    foreach edge {rise fall} {
+        foreach side {min max} view {early late} {
+            dict set figures [list $port $edge ${view}_transition -] [expr {[get_property [get_ports $port] slew_${side}_$edge] * 1e-12}]
+        }
     }
 }
 
