@@ -18,9 +18,10 @@ include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
-# CI: function checks, the flow through global placement, early sign-off and our own floorplan check
+# CI: function checks, the bench at six banks, the flow through global placement, early
+# sign-off and our own floorplan check
 CI_OUT ?= build/signoff
-ci: ci-function flow-ci ci-early check-floorplan
+ci: ci-function ci-banks flow-ci ci-early check-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_function

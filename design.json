@@ -63,6 +63,7 @@
       "+test=config",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=fabric_reset +core_period_ns=2.5",
       "+test=backpressure",
       "+test=classify",
       "+test=cases"

@@ -7,7 +7,9 @@ Each row gives a case that the plan failed, its
 severity, the change now in "einbeck-brs specification" (or why none was made),
 and the run that covers it. No requirement was eased. S1 comes from a second
 review of the register access, and M1 and M2 from the Murphi models described in
-"einbeck-brs specification", section Model checking.
+"einbeck-brs specification", section Model checking. R12 and R13 are faults of
+the plan that came to light later, R12 when the bench was first built at six and
+seven banks and R13 in the layout's spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +123,27 @@ review of the register access, and M1 and M2 from the Murphi models described in
      - The flow's constraints leave ``scan_en`` free, and only sign-off's shift
        mode holds it at 1. About 2,000 hold buffers are budgeted.
      - sign-off timing in shift mode at the fast corner
+   * - R12
+     - The workload offered four arrivals a cycle over 32 groups at every bank
+       count. At 6 and 7 banks those groups do not rotate evenly over the
+       banks, and the stream itself held the rate to 2.67 and 3.2 arrivals
+       per cycle, below BANKS/2.
+     - medium
+     - The stream takes 4 x BANKS groups and offers BANKS/2 arrivals a
+       cycle, so every bank is offered one arrival every other cycle at every
+       bank count. The bench is built at 6 and 7 banks as well.
+     - ``test=workload`` at 6, 7 and 8 banks (``make bench-banks BANKS=6``
+       and ``BANKS=7``, ``make ci-banks`` in CI). With the old stream at
+       6 banks the run fails (``make bench-banks-broken``).
+   * - R13
+     - The layout's spare scan flip-flops had no clock. A flip-flop with no
+       clock leaves its pins unconstrained, which fails sign-off's
+       ``constrained`` check.
+     - medium
+     - Every spare flip-flop is connected to ``core_clk`` before the tree is
+       built and becomes a sink of its nearest leaf, with its other inputs
+       tied low ("einbeck-brs specification", section Spare cells).
+     - run 10
    * - S1
      - After a short fabric reset, the old access's acknowledge can complete the
        next AHB access, because it arrives after the slave has already loaded
@@ -130,12 +153,17 @@ review of the register access, and M1 and M2 from the Murphi models described in
        ``hresetn`` before the holding registers are loaded, bounded by both
        synchronizers, the longest configuration turn and the acknowledge's
        return.
-     - ``test=fabric_reset`` (one-cycle pulses at every stage of a write, the
-       next write in the first cycle after). It passes. The same run also
-       passes with the wait cut to one cycle, because the slave's check and
-       wait states and the core's request-edge detection already keep the next
-       request behind the old acknowledge at the specified clocks. So the run
-       shows the case handled but does not show the counted wait to be needed.
+     - ``test=fabric_reset`` at the specified clocks and
+       ``test=fabric_reset,core_period_ns=2.5`` at the slowest core clock
+       that "einbeck-brs integration notes" allow (one-cycle pulses at every
+       stage of a write, the next write in the first cycle after). Both pass
+       with 16 cycles and both fail with the wait cut to one cycle
+       (``make bench-reset-hold-broken``). At 2.5 ns the next write ends OKAY
+       but its turn writes nothing. At 0.909 ns every write is still carried
+       out, but the handshake runs one access behind, and the read after the
+       write ends on the write's acknowledge, 6 ns before its own could
+       return. That read returns the word just written, so only the bench's
+       edge-by-edge timing of each register access sees it.
    * - M1
      - The sweep does not write masks, so a group enabled by a STATE write
        before its first mask commit classifies against an undefined mask.

@@ -5,7 +5,18 @@ module einbeck_brs_tb;
 
   import brs_ref_model::*;
 
+  // Own builds at other bank counts or with a shorter wait after a fabric reset set these defines.
+  // The sign-off bench leaves the design's parameters alone, so the netlists take the same bench.
+`ifdef BENCH_BANKS
+  localparam int BANKS = `BENCH_BANKS;
+`else
   localparam int BANKS = 8;
+`endif
+`ifdef BENCH_RESET_HOLD_CYCLES
+  localparam int RESET_HOLD_CYCLES = `BENCH_RESET_HOLD_CYCLES;
+`else
+  localparam int RESET_HOLD_CYCLES = 16;
+`endif
   localparam int GROUPS = 256 * BANKS;
   localparam int LANES = 4;
   localparam int ENGINES = 4;
@@ -21,12 +32,15 @@ module einbeck_brs_tb;
   localparam logic [1:0] NONSEQ = 2'b10;
 
   // Clocks
+  // +core_period_ns runs the core clock slower than the sign-off period, which comes last as +period_ns
   real core_period_ns = 0.909;
+  real hclk_period_ns = 2.0;
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns)
+        && !$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.909;
     end
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
@@ -35,7 +49,7 @@ module einbeck_brs_tb;
   // The fabric clock starts at an odd offset so that its edges drift across the core clock
   initial begin
     #0.37;
-    forever #1.0 hclk = ~hclk;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
   // Design ports
@@ -70,7 +84,14 @@ module einbeck_brs_tb;
   // A single slave, so the bus ready is the slave's own
   assign hready = hreadyout;
 
+`ifdef BENCH_PARAMETERS
+  einbeck_brs #(
+    .BANKS             (BANKS),
+    .RESET_HOLD_CYCLES (RESET_HOLD_CYCLES)
+  ) dut (
+`else
   einbeck_brs dut (
+`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .arr_valid  (arr_valid),
@@ -108,6 +129,18 @@ module einbeck_brs_tb;
 
   always @(posedge hclk) begin
     hcycle <= hcycle + 1;
+  end
+
+  // Times of every rising edge, for the timing of register accesses and SRAM accesses
+  real core_edges [$];
+  real hclk_edges [$];
+
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+  end
+
+  always @(posedge hclk) begin
+    hclk_edges.push_back($realtime);
   end
 
   // Verdict
@@ -157,15 +190,18 @@ module einbeck_brs_tb;
   pending_t pending [LANES][$];
   response_t response_log [$];
   bit log_responses = 1'b0;
-  int in_flight [GROUPS] = '{default: 0};
-  logic [31:0] expected_release [ENGINES][BANKS][$];
-  longint expected_after [ENGINES][BANKS][$];
+  int in_flight [MAX_GROUPS] = '{default: 0};
+  // The queues per bank have eight places at every bank count, because the simulator (Verilator
+  // 5.046) mixes up the queues of an unpacked array whose size is not a power of two
+  localparam int BANK_PLACES = 8;
+  logic [31:0] expected_release [ENGINES][BANK_PLACES][$];
+  longint expected_after [ENGINES][BANK_PLACES][$];
 
-  bit config_pending [GROUPS] = '{default: 1'b0};
-  int config_register [GROUPS] = '{default: 0};
-  group_state_t config_after [GROUPS];
-  longint config_done [GROUPS] = '{default: 0};
-  longint config_start [GROUPS] = '{default: 0};
+  bit config_pending [MAX_GROUPS] = '{default: 1'b0};
+  int config_register [MAX_GROUPS] = '{default: 0};
+  group_state_t config_after [MAX_GROUPS];
+  longint config_done [MAX_GROUPS] = '{default: 0};
+  longint config_start [MAX_GROUPS] = '{default: 0};
 
   longint accepted_count = 0;
   longint status_count = 0;
@@ -187,6 +223,8 @@ module einbeck_brs_tb;
   int releases_seen [ENGINES] = '{default: 0};
   logic [3:0] credit_error_expected = 4'd0;
   logic [3:0] credit_next = 4'd0;
+  bit log_releases = 1'b0;
+  int release_banks [ENGINES][$];
 
   // Core reset tracking
   bit monitoring = 1'b0;
@@ -256,9 +294,11 @@ module einbeck_brs_tb;
     end
   endfunction
 
-  // SRAM writes, as the macro models log them. Each write must belong to a turn that writes that word
-  // back: an arrival read at edge r writes at r+3 or r+4 and only once, a MASK_HI or STATE write during
-  // its transfer. After a core reset the clear sweep writes zeros to every bitmap and state word.
+  // SRAM accesses, as the macro models log them, each on a rising edge of core_clk. Each write must
+  // belong to a turn that writes that word back: an arrival read at edge r writes at r+3 or r+4 and
+  // only once, a MASK_HI or STATE write during its transfer. After a core reset the clear sweep writes
+  // zeros to every bitmap and state word. The bitmap is read only by arrivals, at their read edge, and
+  // the mask and state words by arrivals and by configuration turns while a register access is open.
   localparam int MACROS = 3;
   localparam int MACRO_STATE = 0;
   localparam int MACRO_BITMAP = 1;
@@ -272,6 +312,15 @@ module einbeck_brs_tb;
     logic [127:0] word;
     bit claimed;
   } macro_write_t;
+
+  typedef struct {
+    int macro;
+    int bank;
+    longint edge_number;
+    int address;
+    bit in_access;
+    bit claimed;
+  } macro_read_t;
 
   // A configuration write's turn, from the edge its transfer is taken until a few edges after it ends
   typedef struct {
@@ -307,6 +356,12 @@ module einbeck_brs_tb;
   write_phase_t write_phase = WRITES_IN_RESET;
   bit sweep_written [2][BANKS][256];
   longint macro_write_count = 0;
+  macro_read_t macro_reads [$];
+  longint macro_read_count = 0;
+  longint access_window_begin = NEVER;
+  longint sweep_end_edge = NEVER;
+  longint access_grace_end = -1;
+  longint access_window_end = NEVER;
 
   function automatic string macro_name(int macro);
     case (macro)
@@ -331,22 +386,43 @@ module einbeck_brs_tb;
     return -1;
   endfunction
 
-  // Writes of one edge. Those in a core reset are not judged, those of the sweep must be zeros. The
-  // state word goes first, so that a configuration turn is told by its state word.
-  function automatic void take_macro_writes(longint edge_number);
+  // Accesses of one edge. Those in a core reset are not judged, the writes of the sweep must be zeros.
+  // The state word goes first, so that a configuration turn is told by its state word.
+  function automatic void take_macro_accesses(longint edge_number);
     macro_write_t entry;
     macro_write_t taken [$];
-    foreach (sram_write_log::writes[position]) begin
-      entry.bank = bank_of_instance(sram_write_log::writes[position].instance_name);
-      entry.macro = sram_write_log::writes[position].bits == 32 ? MACRO_STATE
-                    : (sram_write_log::writes[position].bits == 128 ? MACRO_BITMAP : MACRO_MASK);
+    macro_read_t read;
+    foreach (sram_access_log::accesses[position]) begin
+      entry.bank = bank_of_instance(sram_access_log::accesses[position].instance_name);
+      entry.macro = sram_access_log::accesses[position].bits == 32 ? MACRO_STATE
+                    : (sram_access_log::accesses[position].bits == 128 ? MACRO_BITMAP : MACRO_MASK);
       entry.edge_number = edge_number;
-      entry.address = sram_write_log::writes[position].address;
-      entry.word = sram_write_log::writes[position].word;
+      entry.address = sram_access_log::accesses[position].address;
+      entry.word = sram_access_log::accesses[position].word;
       entry.claimed = write_phase != WRITES_CHECKED;
       if (entry.bank < 0 || entry.bank >= BANKS) begin
-        fail($sformatf("SRAM write log: no bank in the instance name %s", sram_write_log::writes[position].instance_name));
-      end else if (write_phase == WRITES_IN_SWEEP) begin
+        fail($sformatf("SRAM access log: no bank in the instance name %s", sram_access_log::accesses[position].instance_name));
+      end else if (sram_access_log::accesses[position].at > core_edges[core_edges.size() - 1] + 0.0005
+                   || sram_access_log::accesses[position].at < core_edges[core_edges.size() - 1] - 0.0005) begin
+        fail($sformatf("bank %0d %s SRAM clocked at %0.3f ns, not on a rising edge of core_clk (last at %0.3f ns)",
+                       entry.bank, macro_name(entry.macro), sram_access_log::accesses[position].at,
+                       core_edges[core_edges.size() - 1]));
+      end
+      if (!sram_access_log::accesses[position].write) begin
+        if (write_phase == WRITES_CHECKED) begin
+          read.macro = entry.macro;
+          read.bank = entry.bank;
+          read.edge_number = edge_number;
+          read.address = entry.address;
+          read.in_access = (edge_number >= access_window_begin && edge_number <= access_window_end)
+                           || edge_number <= access_grace_end;
+          read.claimed = 1'b0;
+          macro_reads.push_back(read);
+          macro_read_count++;
+        end
+        continue;
+      end
+      if (write_phase == WRITES_IN_SWEEP) begin
         if (entry.macro == MACRO_MASK || entry.word !== 128'd0) begin
           fail($sformatf("bank %0d %s SRAM written with %h at index %0d during the clear sweep", entry.bank,
                          macro_name(entry.macro), entry.word, entry.address));
@@ -360,10 +436,56 @@ module einbeck_brs_tb;
         taken.push_back(entry);
       end
     end
-    sram_write_log::writes.delete();
+    sram_access_log::accesses.delete();
     foreach (taken[position]) begin
       macro_writes.push_back(taken[position]);
       macro_write_count++;
+    end
+  endfunction
+
+  // An arrival reads all three words of its index at its read edge, whatever its rules give. An index
+  // beyond the bank is truncated onto one of its 256.
+  function automatic void claim_reads(response_t response);
+    int group;
+    longint read_edge;
+    bit found [MACROS];
+    group = int'(flit_group(response.flit));
+    read_edge = response.accepted + response.latency - 3;
+    foreach (found[macro]) begin
+      found[macro] = 1'b0;
+    end
+    foreach (macro_reads[position]) begin
+      if (!macro_reads[position].claimed && macro_reads[position].edge_number == read_edge
+          && macro_reads[position].bank == group % BANKS && macro_reads[position].address == (group / BANKS) % 256
+          && !found[macro_reads[position].macro]) begin
+        macro_reads[position].claimed = 1'b1;
+        found[macro_reads[position].macro] = 1'b1;
+      end
+    end
+    if (write_phase == WRITES_CHECKED && read_edge > sweep_end_edge) begin
+      foreach (found[macro]) begin
+        if (!found[macro]) begin
+          fail($sformatf("bank %0d %s SRAM was not read at edge %0d for %s", group % BANKS, macro_name(macro),
+                         read_edge, describe_flit(response.flit)));
+        end
+      end
+    end
+  endfunction
+
+  // Reads that no arrival claimed within a few edges
+  function automatic void settle_macro_reads(longint now);
+    macro_read_t entry;
+    string readers;
+    while (macro_reads.size() > 0 && macro_reads[0].edge_number < now - 12) begin
+      entry = macro_reads.pop_front();
+      if (!entry.claimed && (entry.macro == MACRO_BITMAP || !entry.in_access) && write_phase == WRITES_CHECKED) begin
+        readers = "arrival";
+        if (entry.macro != MACRO_BITMAP) begin
+          readers = "arrival or register access";
+        end
+        fail($sformatf("bank %0d %s SRAM read at edge %0d (index %0d) with no %s", entry.bank, macro_name(entry.macro),
+                       entry.edge_number, entry.address, readers));
+      end
     end
   endfunction
 
@@ -380,6 +502,7 @@ module einbeck_brs_tb;
 
   function automatic void sweep_end();
     write_phase = WRITES_CHECKED;
+    sweep_end_edge = cycle;
     for (int macro = 0; macro < 2; macro++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int index = 0; index < 256; index++) begin
@@ -603,6 +726,7 @@ module einbeck_brs_tb;
       push_releases(expected.event_entry, response.accepted + 1 + response.latency);
     end
     expect_writeback(response, expected, undecided, later);
+    claim_reads(response);
 
     if (config_pending[group] && config_done[group] != NEVER && in_flight[group] == 0) begin
       apply_config(group);
@@ -714,6 +838,9 @@ module einbeck_brs_tb;
         release_count++;
         releases++;
         bank = bank_of(int'(message[31:21]));
+        if (log_releases) begin
+          release_banks[engine].push_back(bank);
+        end
         if (expected_release[engine][bank].size() > 0 && expected_release[engine][bank][0] === message) begin
           void'(expected_release[engine][bank].pop_front());
           if (expected_after[engine][bank].pop_front() >= now) begin
@@ -790,10 +917,11 @@ module einbeck_brs_tb;
     forever begin
       @(negedge core_clk);
       if (monitoring) begin
-        take_macro_writes(cycle - 1);
+        take_macro_accesses(cycle - 1);
         settle_macro_writes(cycle - 1);
+        settle_macro_reads(cycle - 1);
       end else begin
-        sram_write_log::writes.delete();
+        sram_access_log::accesses.delete();
       end
     end
   end
@@ -921,8 +1049,10 @@ module einbeck_brs_tb;
   task automatic core_reset_assert();
     @(posedge core_clk);
     core_reset_drive = cycle;
+    core_reset_ns = $realtime;
     core_down = 1'b1;
     write_phase = WRITES_IN_RESET;
+    macro_reads.delete();
     @(negedge core_clk);
     core_rst_n = 1'b0;
   endtask
@@ -997,6 +1127,8 @@ module einbeck_brs_tb;
     logic aborted;
     longint done;
     longint taken;
+    real done_ns;
+    real taken_ns;
     int waits;
   } ahb_transfer_t;
 
@@ -1013,6 +1145,8 @@ module einbeck_brs_tb;
     item.aborted = 1'b0;
     item.done = NEVER;
     item.taken = NEVER;
+    item.done_ns = 0.0;
+    item.taken_ns = 0.0;
     item.waits = 0;
     return item;
   endfunction
@@ -1078,6 +1212,8 @@ module einbeck_brs_tb;
             results[rest].aborted = 1'b1;
             close_turn_claim(claims[rest], 1'b0, 200);
           end
+          access_window_end = cycle;
+          access_grace_end = cycle + 64;
           return;
         end
         waited++;
@@ -1091,18 +1227,135 @@ module einbeck_brs_tb;
         results[item - 1].rdata = hrdata;
         results[item - 1].error = hresp;
         results[item - 1].done = cycle;
+        results[item - 1].done_ns = $realtime;
         results[item - 1].waits = waited - 1;
         check_wait_states(results[item - 1]);
+        check_access_timing(results[item - 1]);
+        access_window_end = cycle;
         close_turn_claim(claims[item - 1], !hresp, 8);
       end
       if (item < results.size()) begin
         results[item].taken = hcycle;
+        results[item].taken_ns = $realtime;
+        if (results[item].trans[1]) begin
+          access_window_begin = cycle;
+          access_window_end = NEVER;
+        end
         if (results[item].write && results[item].trans[1]) begin
           claims[item] = open_turn_claim(results[item].addr, results[item].size, results[item].wdata);
         end
       end
     end
   endtask
+
+  // The interface's limits hold at the functional core clock. A slower core clock adds its share of
+  // the 14 core cycles that one access can spend in the core: the request synchronizer, the longest
+  // turn and the acknowledge's fall.
+  function automatic int slow_core_waits();
+    real extra_ns;
+    extra_ns = 14.0 * (core_period_ns - 0.909);
+    return extra_ns > 0.0 ? int'($ceil(extra_ns / hclk_period_ns)) : 0;
+  endfunction
+
+  // Register access timing, edge by edge. The slave raises its request two hclk edges after the
+  // address phase, or once the acknowledge of the access before has fallen and been synchronized. The
+  // core acknowledges on the fourth core edge after the request rises when it answers itself (STATUS,
+  // MASK_LO write), and on the ninth when it takes a bank turn, or the tenth when a lane held the bank
+  // in the cycle before. The slave ends the transfer and drops its request on the third hclk edge
+  // after the acknowledge, and the master samples hready on the next. The acknowledge falls on the
+  // third core edge after the request. The first core access after either reset is not timed.
+  real fabric_reset_ns = 0.0;
+  real core_reset_ns = 0.0;
+  real lanes_busy_ns = -1.0;
+  real last_access_ns = -1.0;
+  bit access_known = 1'b0;
+  int accesses_timed = 0;
+
+  always @(posedge core_clk) begin
+    if (!lanes_quiet()) begin
+      lanes_busy_ns = $realtime;
+    end
+  end
+
+  // The count-th edge after time t; past the last edge seen the clock runs on at its period
+  function automatic real edge_after(ref real edges [$], input real t, input int count);
+    int low;
+    int high;
+    int middle;
+    int position;
+    low = 0;
+    high = edges.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (edges[middle] > t + 0.0001) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    position = low + count - 1;
+    if (position < edges.size()) begin
+      return edges[position];
+    end
+    return edges[edges.size() - 1] + (edges[edges.size() - 1] - edges[edges.size() - 2]) * (position - edges.size() + 1);
+  endfunction
+
+  function automatic bit core_access(ahb_transfer_t transfer);
+    return transfer.trans[1] && transfer.size == 3'd2 && transfer.addr[1:0] == 2'b00
+           && (transfer.addr[3:2] == 2'(STATUS) || int'(transfer.addr[14:4]) < GROUPS);
+  endfunction
+
+  function automatic real access_done_ns(ahb_transfer_t transfer, int turn_edges);
+    real request_ns;
+    real acknowledge_ns;
+    request_ns = edge_after(hclk_edges, transfer.taken_ns, 2);
+    if (last_access_ns >= 0.0) begin
+      acknowledge_ns = edge_after(core_edges, last_access_ns - hclk_period_ns, 3);
+      if (edge_after(hclk_edges, acknowledge_ns, 3) > request_ns) begin
+        request_ns = edge_after(hclk_edges, acknowledge_ns, 3);
+      end
+    end
+    acknowledge_ns = edge_after(core_edges, request_ns, 4 + turn_edges);
+    return edge_after(hclk_edges, acknowledge_ns, 4);
+  endfunction
+
+  function automatic string direction(ahb_transfer_t transfer);
+    if (transfer.write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic void check_access_timing(ahb_transfer_t transfer);
+    string expected;
+    bit own;
+    real earliest;
+    real latest;
+    if (!core_access(transfer)) begin
+      return;
+    end
+    if (transfer.error || transfer.aborted || !access_known || fabric_reset_ns > last_access_ns
+        || core_reset_ns > last_access_ns) begin
+      access_known = !transfer.error && !transfer.aborted && fabric_reset_ns < transfer.taken_ns
+                     && core_reset_ns < transfer.taken_ns;
+      last_access_ns = transfer.done_ns;
+      return;
+    end
+    own = transfer.addr[3:2] == 2'(STATUS) || (transfer.write && transfer.addr[3:2] == 2'(MASK_LO));
+    earliest = access_done_ns(transfer, own ? 0 : 5);
+    latest = own || lanes_busy_ns < transfer.taken_ns ? earliest : access_done_ns(transfer, 6);
+    if (transfer.done_ns < earliest - 0.001 || transfer.done_ns > latest + 0.001
+        || (transfer.done_ns > earliest + 0.001 && transfer.done_ns < latest - 0.001)) begin
+      expected = $sformatf("%0.3f ns", earliest);
+      if (latest != earliest) begin
+        expected = $sformatf("%0.3f or %0.3f ns", earliest, latest);
+      end
+      fail($sformatf("AHB %s of register %0d of group %0d ended at %0.3f ns, expected %s", direction(transfer),
+                     transfer.addr[3:2], transfer.addr[14:4], transfer.done_ns, expected));
+    end
+    accesses_timed++;
+    last_access_ns = transfer.done_ns;
+  endfunction
 
   // A taken transfer waits at least one cycle, and an OKAY one at most 20, or 36 when it is the
   // first after a fabric reset
@@ -1111,7 +1364,7 @@ module einbeck_brs_tb;
     if (!transfer.trans[1]) begin
       return;
     end
-    limit = transfer.taken - fabric_release < 4 ? 36 : 20;
+    limit = (transfer.taken - fabric_release < 4 ? 36 : 20) + slow_core_waits();
     if (transfer.waits == 0) begin
       fail($sformatf("AHB transfer to %h ended without a wait state", transfer.addr));
     end
@@ -1162,6 +1415,7 @@ module einbeck_brs_tb;
     end
     if (!hresetn) begin
       ahb_data_phase = 1'b0;
+      fabric_reset_ns = $realtime;
     end
     ahb_reset_before = !hresetn;
   endfunction
@@ -1381,11 +1635,14 @@ module einbeck_brs_tb;
     return make_flit(group, epoch, port, 0);
   endfunction
 
-  // Rotating workload: at step t lane l targets group (4t + l) mod stream_groups, so consecutive groups
-  // visit consecutive banks. Each group starts its member order at its own offset, which spreads the
-  // completions to about one per cycle.
+  // Rotating workload: arrival k goes to group k mod stream_groups on lane k mod 4, and BANKS arrivals
+  // are offered every two cycles, so each bank is offered one arrival every other cycle. With
+  // 4 x BANKS groups, group 4a + l starts its member order at l, and every block of four arrivals then
+  // completes exactly one epoch. +stream=uneven keeps the old stream of 32 groups at four arrivals a
+  // cycle, which rotates evenly only at eight banks.
   int stream_groups = 32;
-  int stream_position [GROUPS] = '{default: 0};
+  int stream_pair_rate = 8;
+  int stream_position [MAX_GROUPS] = '{default: 0};
 
   function automatic logic [63:0] stream_flit(int group);
     int position;
@@ -1394,9 +1651,15 @@ module einbeck_brs_tb;
     return make_flit(group, position / 4, member_port(group, position % 4), 0);
   endfunction
 
-  task automatic stream_configure(int groups);
-    stream_groups = groups;
-    for (int group = 0; group < groups; group++) begin
+  function automatic bit uneven_stream();
+    string choice;
+    return $value$plusargs("stream=%s", choice) && choice == "uneven";
+  endfunction
+
+  task automatic stream_configure();
+    stream_groups = uneven_stream() ? 32 : 4 * BANKS;
+    stream_pair_rate = uneven_stream() ? 8 : BANKS;
+    for (int group = 0; group < stream_groups; group++) begin
       configure_group(group, spread_mask(group));
     end
   endtask
@@ -1413,13 +1676,9 @@ module einbeck_brs_tb;
     drain();
   endtask
 
-  function automatic void stream_offer(longint start, int steps);
-    int group;
-    for (int step = 0; step < steps; step++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        group = (4 * step + lane) % stream_groups;
-        offer(lane, stream_flit(group), start + step);
-      end
+  function automatic void stream_offer(longint start, int cycles);
+    for (int arrival = 0; 2 * arrival / stream_pair_rate < cycles; arrival++) begin
+      offer(arrival % LANES, stream_flit(arrival % stream_groups), start + 2 * arrival / stream_pair_rate);
     end
   endfunction
 
@@ -1441,6 +1700,14 @@ module einbeck_brs_tb;
 
   function automatic bit full_rate(real rate);
     return rate >= 0.995 * real'(BANKS) / 2.0;
+  endfunction
+
+  // An arrival that completes an epoch of a group with one member, the given number of epochs ahead
+  // of the model's, for arrivals offered before the earlier ones are answered
+  function automatic logic [63:0] single_member_flit(int group, int ahead);
+    group_state_t state;
+    state = model.group_state[group];
+    return make_flit(group, int'(state.epoch) + ahead, random_member(state.mask), 0);
   endfunction
 
   // Keeps a lane busy with arrivals to one group, cycling over the given ports
@@ -1626,6 +1893,45 @@ module einbeck_brs_tb;
         end
       end
     end
+
+    // Round-robin order: after lane w wins a bank, lanes that then meet at that bank are served from
+    // w + 1 on, one grant every other cycle. Gaps of two and three cycles after w's grant put the
+    // contest on either parity of the idle cycles in between.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      group = bank + BANKS * 43;
+      for (int winner = 0; winner < LANES; winner++) begin
+        for (int lanes = 3; lanes < 16; lanes++) begin
+          if ($countones(lanes) < 2) continue;
+          for (int gap = 2; gap <= 3; gap++) begin
+            logic [11:0] tags [LANES];
+            response_log.delete();
+            start = cycle + 4;
+            offer(winner, make_flit(group, 0, winner, 0), start);
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (lanes[lane]) begin
+                offer(lane, make_flit(group, 0, 8 + lane, 0), start + gap);
+                tags[lane] = last_tag(lane);
+              end
+            end
+            drain(100);
+            served = 0;
+            for (int step = 1; step <= LANES; step++) begin
+              int lane;
+              lane = (winner + step) % LANES;
+              if (!lanes[lane]) continue;
+              foreach (response_log[position]) begin
+                if (response_log[position].lane == lane && flit_tag(response_log[position].flit) == tags[lane]
+                    && response_log[position].latency != LATENCY + 2 * served) begin
+                  fail($sformatf("bank %0d: after lane %0d won, lanes %b met and lane %0d took %0d cycles, %0d by round robin",
+                                 bank, winner, 4'(lanes), lane, response_log[position].latency, LATENCY + 2 * served));
+                end
+              end
+              served++;
+            end
+          end
+        end
+      end
+    end
     log_responses = 1'b0;
   endtask
 
@@ -1639,7 +1945,7 @@ module einbeck_brs_tb;
     config_read(0, STATUS, data);
     $display("FIGURE banks %0d", data[11:8]);
 
-    stream_configure(32);
+    stream_configure();
     stream_prefill();
     start = cycle + 10;
     stream_offer(start, 1300);
@@ -2111,7 +2417,7 @@ module einbeck_brs_tb;
     ahb_transfer_t transfer;
     logic [31:0] data;
 
-    stream_configure(16);
+    stream_configure();
     spare = 3 + BANKS * 99;
     set_state(spare, 16'h0055, 1'b0);
     stream_prefill();
@@ -2303,17 +2609,22 @@ module einbeck_brs_tb;
   // Release back-pressure
   task automatic run_backpressure();
     int double_group;
+    int other_double_group;
     int single_group;
     longint start;
     int sent_before;
 
-    stream_configure(16);
+    stream_configure();
     double_group = 6 + BANKS * 80;
     single_group = 1 + BANKS * 81;
+    other_double_group = 3 + BANKS * 82;
     configure_group(double_group, (64'd1 << 2) | (64'd1 << 51));
+    configure_group(other_double_group, (64'd1 << 18) | (64'd1 << 37));
     configure_group(single_group, 64'd1 << 27);
 
-    // Every engine out of credit while completions keep coming
+    // Every engine out of credit while completions keep coming. The double completions alone use up
+    // every engine's credits, engines 0 and 3 on one group and engines 1 and 2 on the other, so that
+    // no engine is left waiting for heads that the others will not release at six or seven banks.
     for (int engine = 0; engine < ENGINES; engine++) begin
       withhold[engine] = 1'b1;
     end
@@ -2321,9 +2632,13 @@ module einbeck_brs_tb;
     start = cycle + 10;
     for (int round = 0; round < 4; round++) begin
       offer(0, make_flit(double_group, 2 * round, 2, 0), start + 12 * round);
+      offer(1, make_flit(other_double_group, 2 * round, 18, 0), start + 12 * round + 1);
       offer(1, make_flit(double_group, 2 * round + 1, 2, 0), start + 12 * round + 3);
+      offer(2, make_flit(other_double_group, 2 * round + 1, 18, 0), start + 12 * round + 4);
       offer(2, make_flit(double_group, 2 * round + 1, 51, 0), start + 12 * round + 6);
+      offer(3, make_flit(other_double_group, 2 * round + 1, 37, 0), start + 12 * round + 7);
       offer(3, make_flit(double_group, 2 * round, 51, 0), start + 12 * round + 9);
+      offer(0, make_flit(other_double_group, 2 * round, 37, 0), start + 12 * round + 10);
     end
     stream_offer(start + 60, 200);
     wait_until(start + 600);
@@ -2379,9 +2694,61 @@ module einbeck_brs_tb;
     check_status();
     clear_status(32'h0000_0002);
 
+    // Round-robin order of each engine over the banks. The engine spends its credits on one bank w,
+    // two entries then wait in every bank, and the credits come back. Every group has ports of that
+    // engine only, so the other engines skip each entry as it becomes the head, whether it was pushed
+    // into an empty queue or waited behind another. The order is then w + 1, ..., w, twice over. The
+    // stall before the credits return lasts an even or an odd number of cycles. Groups 0 to BANKS - 1
+    // are stream groups, with ports in every engine.
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        configure_group(bank + BANKS * (120 + engine), 64'd1 << (16 * engine + 5 + bank));
+      end
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int winner = 0; winner < BANKS; winner++) begin
+        for (int stall = 0; stall < 2; stall++) begin
+          int expected [$];
+          withhold[engine] = 1'b1;
+          start = cycle + 4;
+          for (int count = 0; count < RELEASE_CREDITS; count++) begin
+            offer(count % LANES, single_member_flit(winner + BANKS * (120 + engine), count), start + 2 * count);
+          end
+          wait_until(start + 2 * RELEASE_CREDITS + 16);
+          if (credits_in_use[engine] != RELEASE_CREDITS) begin
+            fail($sformatf("engine %0d holds %0d credits before the round-robin check", engine,
+                           RELEASE_CREDITS - credits_in_use[engine]));
+          end
+          log_releases = 1'b1;
+          release_banks[engine].delete();
+          start = cycle + 4;
+          for (int round = 0; round < 2; round++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+              offer(bank % LANES, single_member_flit(bank + BANKS * (120 + engine), round), start + round * 8 + bank / LANES);
+              expected.push_back((winner + 1 + bank) % BANKS);
+            end
+          end
+          // A turn of a group with ports in every engine leaves its mask at the bank's queue input,
+          // which must not decide the done bits of the entry behind the head
+          for (int bank = 0; bank < BANKS; bank++) begin
+            offer(bank % LANES, make_flit(bank, 0, member_port(bank, engine) ^ 1, 0), start + 20 + bank / LANES);
+          end
+          wait_until(start + 40 + stall);
+          withhold[engine] = 1'b0;
+          drain();
+          log_releases = 1'b0;
+          if (release_banks[engine] != expected) begin
+            fail($sformatf("engine %0d after bank %0d: banks %p, %p by round robin", engine, winner,
+                           release_banks[engine], expected));
+          end
+        end
+      end
+    end
+
     // Random credit delays and stalls under random traffic with reordering
     background_groups.delete();
     background_groups.push_back(double_group);
+    background_groups.push_back(other_double_group);
     background_groups.push_back(single_group);
     for (int group = 0; group < 6; group++) begin
       background_groups.push_back(group);
@@ -2400,6 +2767,7 @@ module einbeck_brs_tb;
     end
     background_stop();
     check_register(double_group, STATE);
+    check_register(other_double_group, STATE);
     check_register(single_group, STATE);
     check_status();
   endtask
@@ -2447,6 +2815,25 @@ module einbeck_brs_tb;
     drain();
     expect_logged(tag, NON_MEMBER, "disabled group");
     check_register(group, STATE);
+
+    // At six and seven banks group GROUPS + x lies beyond the banks and falls onto group x's index in
+    // its bank. It is answered NON_MEMBER and leaves group x alone, even for a port of x's mask.
+    if (GROUPS < MAX_GROUPS) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        configure_group(bank + BANKS * 25, mask);
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        offer(bank % LANES, make_flit(GROUPS + bank + BANKS * 25, 0, 17, 0));
+        tag = last_tag(bank % LANES);
+        drain();
+        expect_logged(tag, NON_MEMBER, $sformatf("group %0d beyond %0d banks", GROUPS + bank + BANKS * 25, BANKS));
+        check_register(bank + BANKS * 25, STATE);
+      end
+      offer(1, make_flit(MAX_GROUPS - 1, 0, 0, 0));
+      tag = last_tag(1);
+      drain();
+      expect_logged(tag, NON_MEMBER, $sformatf("group %0d beyond %0d banks", MAX_GROUPS - 1, BANKS));
+    end
 
     // Distances from the current epoch
     set_state(group, 16'h7ffe, 1'b1);
@@ -2850,8 +3237,8 @@ module einbeck_brs_tb;
     run_started = 1'b1;
     wait (run_finished);
     drain();
-    $display("%s: %0d statuses, %0d release messages and %0d SRAM writes checked, %0d AHB transfers", test_name,
-             status_count, release_count, macro_write_count, transfer_count);
+    $display("%s: %0d statuses, %0d release messages, %0d SRAM writes and %0d reads checked, %0d AHB transfers, %0d of them timed",
+             test_name, status_count, release_count, macro_write_count, macro_read_count, transfer_count, accesses_timed);
     if (!failed) begin
       $display("BENCH PASS");
     end

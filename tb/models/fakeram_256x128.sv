@@ -1,26 +1,31 @@
 // Behavioural model of the kit macro fakeram_256x128, with writes that replace the word
-`ifndef SRAM_WRITE_LOG
-`define SRAM_WRITE_LOG
+`ifndef SRAM_ACCESS_LOG
+`define SRAM_ACCESS_LOG
 // Icarus, which runs the scan and four-state checks, has no unpacked structs, so it goes without the log
 `ifndef __ICARUS__
-// Writes of every macro model, for the testbench to check. The guard lets any of the models come first.
-package sram_write_log;
+// Reads and writes of every macro model, with their times, for the testbench to check. The guard lets
+// any of the models come first.
+package sram_access_log;
   typedef struct {
     string instance_name;
+    bit write;
     int bits;
     int address;
     logic [127:0] word;
-  } write_t;
+    real at;
+  } access_t;
 
-  write_t writes [$];
+  access_t accesses [$];
 
-  function automatic void note(string instance_name, int bits, int address, logic [127:0] word);
-    write_t entry;
+  function automatic void note(string instance_name, bit write, int bits, int address, logic [127:0] word, real at);
+    access_t entry;
     entry.instance_name = instance_name;
+    entry.write = write;
     entry.bits = bits;
     entry.address = address;
     entry.word = word;
-    writes.push_back(entry);
+    entry.at = at;
+    accesses.push_back(entry);
   endfunction
 endpackage
 `endif
@@ -57,10 +62,12 @@ module fakeram_256x128 (
         for (word = 0; word < WORD_DEPTH; word = word + 1) begin
           mem[word] <= {BITS{1'bx}};
         end
-      end else if (we_in) begin
-        mem[addr_in] <= wd_in;
+      end else begin
+        if (we_in) begin
+          mem[addr_in] <= wd_in;
+        end
 `ifndef __ICARUS__
-        sram_write_log::note($sformatf("%m"), BITS, int'(addr_in), 128'(wd_in));
+        sram_access_log::note($sformatf("%m"), we_in, BITS, int'(addr_in), 128'(wd_in), $realtime);
 `endif
       end
       rd_out <= mem[addr_in];
