@@ -698,6 +698,13 @@ the count starts. RESET_HOLD_CYCLES = 16 gives 32 ns, which leaves 18 ns of
 margin and still holds for a core clock as slow as 2.5 ns
 (11 x 2.5 + 6.0 = 33.5 ns <= 34 ns).
 
+The wait is needed at both ends of that range, and is not margin. With it cut to
+one cycle, the bench's fabric reset runs (see `Verification`_) fail at both core
+clocks. At 2.5 ns the write in the first cycle after a short reset ends OKAY but
+is never carried out, because the old acknowledge ends it. At 0.909 ns every write
+is still carried out, but the handshake runs one access behind. Each access then
+ends on the acknowledge of the one before, and a read returns that access's data.
+
 Clocks
 ======
 
@@ -820,7 +827,8 @@ each) and chain 8 the hclk flops. The flow stitches them after placement in
 placement order, and no chain ends on a synchronizer's first stage. That stage
 must drive only its own second stage and one scan input nearby, to keep its
 resolution time, rather than the long wire to a ``scan_out`` pin. In the RTL
-``scan_out`` is tied to zero.
+``scan_out`` is tied to zero. The spare flip-flops stay off the chains (see
+Spare cells).
 
 ``scan_en`` drives the test enable of every clock gate and holds every SRAM
 chip enable off while high. The flow's constraints leave ``scan_en`` free so
@@ -913,6 +921,23 @@ arrival. In run 7 the step added 473 buffers, and after routing and extraction
 the registers arrived between 414.1 and 452.1 ps at the slow corner (mean 433.5
 ps) and the SRAM clock pins 24.2 to 49.0 ps ahead of that mean.
 
+Leaf placement. The builder leaves each leaf buffer at its branch point of the
+tree rather than among its registers. In release 1.0 two completion-queue leaf
+buffers stood about 30 um from their 16 and 17 registers, and their clock pins
+reached 61.3 ps of slew at TT before the ECO's threshold swaps (run 7). After the
+tree is built, every buffer that drives only register clock pins and the
+builder's dummy loads is therefore moved, with its dummy loads, to the centre of
+its registers' bounding box, and the wire from the buffer above takes up the
+distance. This comes before balancing, which then measures the moved tree.
+
+SRAM clock gates. Each SRAM has a clock gate of its own, which drives only the
+macro's clock pin. The placer pulls such a gate toward the logic of its enable,
+and in run 10 one gate's wire to its SRAM left that SRAM 7.9 ps behind the
+registers' mean, outside the skew budget's window. Before the tree is built,
+every SRAM clock gate is therefore placed beside its SRAM's clock pin, just
+outside the keep-out, so that the tree and the balancing see the gate where the
+SRAM is.
+
 Scan chains follow the tree. A chain joins the flops of one clock gate before
 moving on, in the order of the gates' centres, so that most links join two
 registers of one gated branch. A link between branches sees their skew and the
@@ -1002,6 +1027,14 @@ aspect of 1.151. From then on the floorplan stage takes the core (226.152 x
 that core, if a bank's logic no longer fits its channel at 60% density, or if
 the spine and zones disagree with the core and the bank rows.
 
+The floorplan stage adds the port buffers and the spare cells (see Block
+boundary and Spare cells) before it measures the utilization, so both count in
+it. With the netlist of commit c278988 the synthesized cells take 5,252 um², the
+port buffers 57 um² and the spare cells with their ties 44 um², and cells and
+SRAMs together fill 56.28% of the frozen core. The stage reads that to the whole
+percent as the specification's 56%, so the stop comes at 56.5%. The clock pin
+buffers come with the tree and count only in the routed figure.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -1058,6 +1091,132 @@ lane order from the north end), the east edge the release lanes (136 pins), and
 the south edge, under the west zone, AHB-Lite and scan. ``core_clk`` and
 ``core_rst_n`` are on the north edge. The pin order is listed in "einbeck-brs
 integration notes", section Pins.
+
+Block boundary
+==============
+
+Every signal port meets one cell of ours next to its pin. The top then sees a
+known load at each input and a known driver at each output, and the block's own
+wire to and from the port lies behind that cell, inside the block. Without these
+cells, run 6 measured up to 526 ps of transition at ``scan_out`` and 105 ps at
+``rel_msg``, because a flop drove the whole wire from the middle of the block to
+the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - ports
+     - cell
+     - placement
+   * - every input but the clocks
+     - ``port_buffer_NAME``, ``BUFx4_ASAP7_75t_L``
+     - inside the core edge in line with the pin, after global placement; the
+       buffer drives the wire to the first register, up to about 100 um for the
+       lanes
+   * - every output
+     - ``port_buffer_NAME``, ``BUFx4_ASAP7_75t_L``
+     - the same; the register drives the wire to the buffer, and the buffer
+       drives only the pin
+   * - ``scan_in``, ``scan_out``
+     - ``port_buffer_scan_in_N``, ``port_buffer_scan_out_N``, ``BUFx4``
+     - placed by the chain stitching, since a chain's head and tail can lie
+       anywhere in the block
+   * - ``core_clk``, ``hclk``
+     - ``port_buffer_core_clk``, ``port_buffer_hclk``, ``BUFx12_ASAP7_75t_L``
+     - inserted after the tree is built, between the pin and the tree's root
+       buffer
+
+Names follow the ports, with brackets dropped (``port_buffer_arr_flit_12``).
+Legalization moves a port cell by a few sites at most. The cells are counted
+under "port cells" in the placed cells by class (``make design-targets``).
+
+Output transition. At every output port the transition into the 5 fF load must
+be at most 40 ps, at every corner. The constraints of both modes set this limit
+on the outputs, so the flow's repair works to it and sign-off's electrical check
+judges it. The port buffer itself gives about 15 ps into 5 fF at SS; the rest
+comes from a slow edge at its input, up to about 250 ps where a chain's tail
+flop drives the long wire to ``port_buffer_scan_out_N``. The Liberty views give
+the transition at the port.
+
+Clock pins. ``core_clk`` enters at the north edge while the tree's root buffer
+stands at the crossbar, about 100 um away. A ``BUFx12`` at the pin drives that
+wire, so the pin presents one buffer's input, not the wire and the root buffer,
+and the top's driver sees the same load whatever the tree. ``hclk`` gets the
+same cell. The top must deliver each clock at its pin with a transition of at
+most 30 ps at SS, which is what the ``BUFx4_ASAP7_75t_L`` driving cell of the
+constraints gives there. A slower edge adds to the insertion that the Liberty
+views give.
+
+Spare cells
+===========
+
+The block carries spare cells so that a late functional fix can be made by
+changing metal only. They are placed before the clock tree, in sixteen clusters
+of 22 cells: one in each bank channel between the bitmap and the mask and state
+stack, four along the spine under the bank columns, and two in each side zone,
+level with the bank rows. The 352 cells are 1% of the 35,458 synthesized cells.
+Every spare is LVT, like the logic around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 36
+
+   * - kind
+     - cell
+     - per cluster (all)
+     - use
+   * - inverter
+     - ``INVx2``
+     - 3 (48)
+     - inversion, a select's complement
+   * - buffer
+     - ``BUFx2``
+     - 3 (48)
+     - a repeater or a delay on a fixed path
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 3 each (96)
+     - gating, decoding
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 2, 2, 1, 1 (96)
+     - and-or logic in one stage
+   * - AO22
+     - ``AO22x1``
+     - 2 (32)
+     - a two-input multiplexer, with an inverter for the select, since the
+       kit's 7.5-track libraries have no multiplexer
+   * - scan flip-flop
+     - ``SDFHx1``
+     - 2 (32)
+     - a new register
+
+Every input is tied low, each half of a cluster to one ``TIELOx1``, and every
+output is left open. The logic cells and the tie cells are marked ``dont_touch``
+after global placement, so that no repair sizes, moves or buffers them, and they
+are instances that fill never replaces. Their cells are named
+``spare_CLUSTER_KIND_N`` and ``spare_CLUSTER_tie_N`` (``spare_bank3_nand2_1``),
+the clusters ``bank0`` to ``bank7``, ``spine0`` to ``spine3``, ``west0``,
+``west1``, ``east0`` and ``east1``.
+
+A flip-flop with no clock leaves its pins unconstrained, which sign-off's
+``constrained`` check fails. Each spare flip-flop is therefore connected to
+``core_clk`` before the tree is built, so that the tree builder makes it a sink
+of its nearest leaf, and its ``D``, ``SI`` and ``SE`` are tied low. The spare
+flip-flops stay off the scan chains. Sign-off does not trace the chains, and our
+scan shift simulation and floorplan check hold the chains to the registers that
+synthesis made. The floorplan check holds the spares by name: every input tied
+low, every output open, every spare flip-flop clocked from ``core_clk``, sixteen
+clusters and at least 0.9% of the logic cells. A copy with one spare flip-flop
+cut from its clock fails it.
+
+A metal fix takes its cells from the cluster nearest the logic that it changes.
+Each input that the fix uses is cut from the tie net and wired to its signal,
+and the output is wired to its loads, on the layers the fix can change. A fix
+that needs a register uses a spare flip-flop, whose clock is already routed, and
+keeps its ``SE`` tied low unless the register must join a chain. Unused inputs
+of a taken cell stay tied.
 
 Power grid
 ==========
@@ -1242,11 +1401,12 @@ Verification
 The testbench is written from "einbeck-brs interface" and this document, in
 SystemVerilog, with a reference model of the barrier rules. Its runs are listed
 in "einbeck-brs design review" against the faults they cover. The sustained
-workload gives every bank one arrival every two cycles (lane l in cycle t to
-bank (4t + l) mod BANKS), uses groups with one member in each engine's ports,
-and staggers the groups so that every fourth arrival to a bank completes. It
-returns each release credit in time for one message per cycle. The bench prints
-these figures.
+workload offers BANKS/2 arrivals a cycle over 4 x BANKS groups, arrival k to
+group k mod (4 x BANKS) on lane k mod 4, so every bank is offered one arrival
+every other cycle at any bank count. Each group has one member in each engine's
+ports, and group 4a + l starts its member order at l, so that every block of
+four arrivals completes exactly one epoch. The bench returns each release
+credit in time for one message per cycle. It prints these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1271,7 +1431,78 @@ arrival read at edge r writes back at r+3 or r+4, once, the bitmap for an
 acknowledge and the state where the rules change it; a MASK_HI write writes the
 mask, bitmap and state, a STATE write the bitmap and state; the clear sweep
 writes zeros to every bitmap and state index. A write that no turn asks for fails
-the run, and so does a missing write-back.
+the run, and so does a missing write-back. The models log reads as well. Every
+arrival must read all three words of its index at its read edge, the bitmap is
+read by nothing else, and the mask and state words otherwise only while a
+register access is open. Every access must fall on a rising edge of
+``core_clk``.
+
+Every register access is also timed edge by edge, from its address phase to
+``hready``, against the handshake under `Register access`_ with both
+synchronizers at two edges. An access that ends one hclk edge early or late fails
+the run. The first core access after either reset is not timed, and a bank turn
+under lane traffic may take either of its two grant cycles.
+
+The round-robin order is checked exactly. After lane w has won a bank, lanes that
+then meet at it are served from w + 1 on, one every other cycle. After an engine's
+last message came from bank w, heads waiting in every bank leave from bank w + 1
+on, and the other engines skip each of those entries whether it was pushed into an
+empty queue or waited behind another. Both checks put the contest on either parity
+of the idle cycles before it.
+
+``test=fabric_reset`` runs a second time with ``+core_period_ns=2.5``, the slowest
+core clock for which the wait after a fabric reset is given (see `Register
+access`_). For such a run the bench lengthens the interface's wait-state limits
+by the slower clock's share of the 14 core cycles that one access can spend in the
+core. The run itself stays within 19 wait states, and 31 for the first access
+after a reset, inside the limits of 20 and 36. ``make bench-reset-hold
+RESET_HOLD_CYCLES=1`` runs both fabric reset runs with the wait cut to one
+cycle, and ``make bench-reset-hold-broken`` passes only if both then fail.
+
+Bank count. The sign-off bench runs at the 8 banks that the design is built with,
+since it may not set the design's parameters. ``make bench-banks BANKS=6`` (or 7)
+builds the same bench around a design of that many banks, through defines that
+only this build sets, and runs every run of the list. CI runs a short set at six
+banks with ``make ci-banks`` (latency, workload, stepping, classify and cases). At
+6 and 7 banks the classify run also sends arrivals to groups beyond 256 x BANKS,
+which must be answered NON_MEMBER and leave the group whose index they fall onto
+unchanged. ``make bench-banks-broken`` runs the old stream of 32 groups at four
+arrivals a cycle on six banks, where it reaches only 2.668 arrivals per cycle, and
+passes only if the workload run fails on the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 20 14 16
+
+   * - banks
+     - arrivals per cycle
+     - releases per cycle
+     - stepping (arrivals per cycle)
+     - status latency
+     - run
+   * - 8
+     - 4.000
+     - 4.000
+     - 4.000
+     - 6 to 6
+     - ``make bench``
+   * - 7
+     - 3.500
+     - 3.500
+     - 3.500
+     - 6 to 6
+     - ``make bench-banks BANKS=7``
+   * - 6
+     - 3.000
+     - 3.000
+     - 3.000
+     - 6 to 6
+     - ``make bench-banks BANKS=6``
+
+The bench keeps its queues per bank in eight places at any bank count, because
+Verilator 5.046 mixes up the queues of an unpacked array whose size is not a
+power of two. Before that change every run at six banks failed on release
+messages that the bench had filed under the wrong engine and bank.
 
 The last line of a passing run is ``BENCH PASS``. The goals ask for at least
 0.995 x BANKS/2 arrivals and release messages per cycle and a latency of at most

@@ -168,10 +168,14 @@ def main():
               f"{inverters} inverters, scan_out {'inverted' if inverted else 'true'}"
               + (f", broken: {fault}" if fault else ""))
 
-    unchained = sorted(set(scan_flops) - chained)
+    # The spare flip-flops (spare_*) stay off the chains by design; any other flop off a chain fails
+    spares = sorted(name for name in set(scan_flops) - chained if name.lstrip("\\").startswith("spare_"))
+    unchained = sorted(set(scan_flops) - chained - set(spares))
     if unchained:
         print(f"FAIL {len(unchained)} scan flops are on no chain, for example {unchained[0]}")
         failures += 1
+    if spares:
+        print(f"INFO {len(spares)} spare flip-flops off the chains, as specified")
 
     # Shift: every chain's pattern from the first cycle, then zeros
     patterns = [chain_pattern(chain) for chain in range(CHAINS)]
