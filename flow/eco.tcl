@@ -50,10 +50,12 @@ source flow/route_layers.tcl
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -repair_tns 100 -verbose
 
-# Hold misses that the margin at global route left: on each missing path, the data cell with
-# the most setup slack in hand is turned one flavour slower (SLVT to LVT, LVT to RVT), one cell
-# a path a round. The router gives up to 20 ps of optimism on hold (runs/hold_margin.rst),
-# which one slower cell covers on a short path.
+# Hold misses that the margin at global route left: on each missing path, the cell with the
+# most setup slack in hand is turned one flavour slower (SLVT to LVT, LVT to RVT), one cell a
+# path a round. The router gives up to 20 ps of optimism on hold (runs/hold_margin.rst),
+# which one slower cell covers on a short path. The launching flip-flop is a candidate too,
+# since a path of one RVT inverter into an SRAM (run 11) has no other cell to slow; its
+# clock pin load barely changes with the flavour.
 set slower_suffix {_SL _L _L _R}
 for {set round 1} {$round <= 8} {incr round} {
     set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
@@ -65,9 +67,9 @@ for {set round 1} {$round <= 8} {incr round} {
         set best_slack 0
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+            if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]]} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
             set name [[$inst getMaster] getName]
             set target ""
             foreach {from to} $slower_suffix {
