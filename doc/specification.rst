@@ -1134,19 +1134,21 @@ under "port cells" in the placed cells by class (``make design-targets``).
 Output transition. At every output port the transition into the 5 fF load must
 be at most 40 ps, at every corner. The constraints of both modes set this limit
 on the outputs, so the flow's repair works to it and sign-off's electrical check
-judges it. The port buffer itself gives about 15 ps into 5 fF at SS; the rest
-comes from a slow edge at its input, up to about 250 ps where a chain's tail
-flop drives the long wire to ``port_buffer_scan_out_N``. The Liberty views give
-the transition at the port.
+judges it. In run 10 the outputs had 21.7 to 28.7 ps at SS with the flow's
+parasitics (31.0 ps at worst in sign-off's timing). The spread comes from the
+edge at the buffer's input, which is slowest, about 250 ps, where a chain's
+tail flop drives the long wire to ``port_buffer_scan_out_N``. The Liberty views
+give the transition at the port.
 
 Clock pins. ``core_clk`` enters at the north edge while the tree's root buffer
 stands at the crossbar, about 100 um away. A ``BUFx12`` at the pin drives that
 wire, so the pin presents one buffer's input, not the wire and the root buffer,
 and the top's driver sees the same load whatever the tree. ``hclk`` gets the
-same cell. The top must deliver each clock at its pin with a transition of at
-most 30 ps at SS, which is what the ``BUFx4_ASAP7_75t_L`` driving cell of the
-constraints gives there. A slower edge adds to the insertion that the Liberty
-views give.
+same cell. The constraints drive each clock pin from a ``BUFx4_ASAP7_75t_L``,
+which gives the pin an edge of about 14 ps at SS (run 10). The top must deliver
+each clock at its pin with a transition of at most 30 ps at SS. A slower edge
+delays the pin buffer alike for every register and adds to the insertion that
+the Liberty views give.
 
 Spare cells
 ===========

@@ -72,9 +72,9 @@ make ci
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. The flow uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and KLayout, all on the machine, and the ASAP7 platform where it lies under `$FLOW_HOME/platforms/asap7`. The Murphi models need Debian's `rumur`.
+The project needs the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. `make signoff` also needs, on the path: GNU make, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog (`iverilog`, `vvp`), KLayout with its Python module (`$PYTHON_EXE`), Python 3, `xvfb-run` (Debian's `xvfb`, for the layout pictures that the flow saves, which stop without a display), and `gzip`, `sha256sum` and `awk` from the base system, with the ASAP7 platform where it lies under `$FLOW_HOME/platforms/asap7`. `.ci/run` installs `make`, `python3` and `xvfb` when they are missing. The Murphi models need Debian's `rumur`.
 
-Our own checks cover what `signoff` does not: the scan shift simulation through every chain (`make scan-sim`) and the four-state simulation of the control outputs after reset (`make four-state-sim`), both on the final netlist and each shown failing on a broken netlist (`make scan-sim-broken`, `make four-state-sim-broken`); the SLVT share and the core_clk skew budget, with clock insertion at the registers, the SRAM clock pins and the port registers and the placed cells by class (`make design-targets`, shown failing on a broken copy by `make design-targets-broken`); the hand-off views against the database, the flat block's timing and each other (`make handoff`, shown failing on five broken copies by `make handoff-check-broken`); and the floorplan check above (`make check-floorplan-broken` shows it failing). The design is one flat level, so no flat timing across levels is needed.
+Our own checks cover what `signoff` does not: the scan shift simulation through every chain (`make scan-sim`) and the four-state simulation of the control outputs after reset (`make four-state-sim`), both on the final netlist and each shown failing on a broken netlist (`make scan-sim-broken`, `make four-state-sim-broken`); the SLVT share and the core_clk skew budget, with clock insertion at the registers, the SRAM clock pins and the port registers and the placed cells by class (`make design-targets`, shown failing on a broken copy by `make design-targets-broken`); the hand-off views against the database, the flat block's timing and each other (`make handoff`, shown failing on six broken copies by `make handoff-check-broken`); and the floorplan check above, which also holds the spare cells (`make check-floorplan-broken` shows it failing on a turned SRAM and on an unclocked spare flip-flop). The design is one flat level, so no flat timing across levels is needed.
 
 ## Layout
 
