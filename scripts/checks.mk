@@ -92,3 +92,14 @@ hold-compare:
 	    > $(CHECK_DIR)/hold_$$mode.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/hold_compare.py $(CHECK_DIR)/hold_global.tsv $(CHECK_DIR)/hold_spef.tsv | tee $(CHECK_DIR)/hold_compare.txt
+
+# Worst ten endpoints of each path group, setup at SS and hold at FF, for the run records
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in SS FF; do \
+	  env PATHS_CORNER=$$corner PATHS_LIB_DIR=$(FLOW_LIB) PATHS_DB=$(FLOW_BUILD)/final.odb PATHS_SPEF=$(FLOW_BUILD)/final.spef \
+	    PATHS_REPORT=$(CHECK_DIR)/worst_paths_$$corner.txt openroad -no_init -exit scripts/worst_paths.tcl \
+	    > $(CHECK_DIR)/worst_paths_$$corner.log 2>&1 || { tail -20 $(CHECK_DIR)/worst_paths_$$corner.log; exit 1; }; \
+	  cat $(CHECK_DIR)/worst_paths_$$corner.txt; \
+	done
