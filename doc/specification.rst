@@ -1131,6 +1131,15 @@ Names follow the ports, with brackets dropped (``port_buffer_arr_flit_12``).
 Legalization moves a port cell by a few sites at most. The cells are counted
 under "port cells" in the placed cells by class (``make design-targets``).
 
+Hold repair later puts a hold buffer in front of many input port buffers, and
+repair may replace a port buffer that drives a large net with a stronger one.
+Both stand at the pin, so the rule is that every cell on a port's net lies
+within 5 um of its pin. ``make design-targets`` fails a design that breaks it,
+and a copy with one port buffer moved 50 um from its pin fails it. In run 11
+the worst cell stood 3.3 um from its pin, and the pins met 292 ``BUFx4``, 284
+hold buffers (``HB4xp67``), the two clock pin buffers and, on ``scan_en``, a
+``BUFx16f`` of the repair.
+
 Output transition. At every output port the transition into the 5 fF load must
 be at most 40 ps, at every corner. The constraints of both modes set this limit
 on the outputs, so the flow's repair works to it and sign-off's electrical check

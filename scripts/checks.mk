@@ -52,15 +52,17 @@ design-targets:
 	  > $(CHECK_DIR)/design_targets.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|design_targets|Error)' $(CHECK_DIR)/design_targets.log; exit $$status
 
-# The same check on a broken copy (every LVT cell made SLVT, one register's clock delayed),
-# which must fail both the SLVT share and the skew budget
+# The same check on a broken copy (every LVT cell made SLVT, one register's clock delayed, one
+# port buffer moved from its pin), which must fail the SLVT share, the skew budget and the
+# boundary
 design-targets-broken:
 	@mkdir -p $(CHECK_DIR)
 	@$(TARGETS_ENV) TARGETS_BREAK=1 TARGETS_REPORT=$(CHECK_DIR)/design_targets_broken.txt openroad -no_init -exit \
 	  scripts/design_targets.tcl > $(CHECK_DIR)/design_targets_broken.log 2>&1; status=$$?; \
 	  grep -E '^(BROKEN|PASS|FAIL|design_targets)' $(CHECK_DIR)/design_targets_broken.log; \
 	  if [ $$status -eq 0 ] || ! grep -q '^FAIL slvt_share' $(CHECK_DIR)/design_targets_broken.log \
-	    || ! grep -q '^FAIL core_clk_skew' $(CHECK_DIR)/design_targets_broken.log; then \
+	    || ! grep -q '^FAIL core_clk_skew' $(CHECK_DIR)/design_targets_broken.log \
+	    || ! grep -q '^FAIL port_cells' $(CHECK_DIR)/design_targets_broken.log; then \
 	    echo "design_targets passed a broken copy"; exit 1; fi; echo "design-targets-broken: rejected as expected"
 
 # Clock leaf nets of the routed design before the ECO and at the end, each listed worst first

@@ -29,7 +29,7 @@ if {[info exists ::env(TARGETS_BREAK)]} {
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock]} continue
-        if {[string match *_ASAP7_75t_L $name]} {
+        if {[string match *_ASAP7_75t_L $name] && ![$inst isDoNotTouch]} {
             set faster [$db findMaster [string range $name 0 end-1]SL]
             if {$faster ne "NULL"} {
                 $inst swapMaster $faster
@@ -51,7 +51,10 @@ if {[info exists ::env(TARGETS_BREAK)]} {
         $buffer setLocation {*}[$victim getLocation]
         $buffer setPlacementStatus PLACED
     }
-    puts "BROKEN all LVT cells made SLVT, clock of [$victim getName] delayed by 8 buffers"
+    set moved [$block findInst port_buffer_rel_msg_0]
+    lassign [$moved getLocation] x y
+    $moved setLocation [expr {$x - 50000}] $y
+    puts "BROKEN all LVT cells made SLVT, clock of [$victim getName] delayed by 8 buffers, port_buffer_rel_msg_0 moved 50 um from its pin"
 }
 if {![file exists $spef]} {
     utl::error FLW 70 "no parasitics at $spef"
@@ -118,6 +121,36 @@ foreach class {logic "clock tree" "hold buffers" "repair buffers" "port cells" "
     lappend listed "$class $count"
 }
 lappend lines [format "INFO %-22s %s" "placed cells" [join $listed ", "]]
+
+# Block boundary (specification, Block boundary): every cell on a port's net stands beside the
+# pin, within 5 um of it, so that the block's own wire lies behind a cell. On an input that is
+# the port buffer or a hold buffer that repair put in front of it; on an output, the driver.
+set units [$block getDbUnitsPerMicron]
+set reach_limit 5.0
+set far {}
+set first_cells [dict create]
+set worst_reach 0.0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set reach [expr {(abs($x + [$master getWidth] / 2.0 - $pin_x) + abs($y + [$master getHeight] / 2.0 - $pin_y)) / $units}]
+        set worst_reach [expr {max($worst_reach, $reach)}]
+        dict incr first_cells [regsub {_ASAP7_75t_\w+$} [$master getName] {}]
+        if {$reach > $reach_limit} {
+            lappend far [format "%s %s %.1f um" [$bterm getName] [$inst getName] $reach]
+        }
+    }
+}
+result port_cells [expr {[llength $far] == 0}] [format "every cell on a port's net within %.0f um of its pin, worst %.1f um, cells: %s%s" \
+    $reach_limit $worst_reach [join [lmap {cell count} [lsort -stride 2 -index 1 -integer -decreasing $first_cells] {expr {"$count $cell"}}] ", "] \
+    [expr {[llength $far] ? ", far: [lrange $far 0 4]" : ""}]]
 
 # Utilization: cells, taps and SRAMs over the core, fill left out
 set units [$block getDbUnitsPerMicron]
