@@ -40,8 +40,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash | $(FLOW_BUILD)/final.odb
 .PHONY: pictures
 pictures: $(FLOW_BUILD)/final.odb
 	$(call flow_stage,pictures,PICTURES_DB=$(FLOW_BUILD)/final.odb PICTURES_DIR=$(FLOW_BUILD)/reports xvfb-run -a $(OPENROAD) flow/pictures.tcl)
+	for picture in layout clock_tree; do \
+	  python3 scripts/png_palette.py $(FLOW_BUILD)/reports/$$picture.png $(FLOW_BUILD)/reports/$${picture}_small.png || exit 1; \
+	done
 
 # Congestion map of the final netlist's global route, for the run records
 .PHONY: congestion-map
 congestion-map: $(FLOW_BUILD)/final.odb
 	$(call flow_stage,congestion_map,xvfb-run -a $(OPENROAD) flow/congestion_map.tcl)
+	python3 scripts/png_palette.py $(FLOW_BUILD)/congestion.png $(FLOW_BUILD)/congestion_small.png
