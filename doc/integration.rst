@@ -11,14 +11,11 @@ each serving 2,048 barrier groups. These notes give what the top must provide
 around each copy and what it receives. The behaviour at the ports is specified
 in "einbeck-brs interface".
 
-Figures marked run 8 come from the last whole sign-off before release. Its
-database differs from the release run's only by threshold swaps of 32 cells and
-of the filler cells beside them. Run 8 failed sign-off only on the clock slew
-at TT, where four register clock pins reach 60.1 ps against a limit of 60 ps,
-and the swaps were made for it in the clock tree of the completion queues.
-Figures marked run 9 come from the release run's own database. Every SRAM has a
-typical view only, so each figure that rests on SRAM timing or SRAM power is
-marked as an estimate.
+Figures marked run 11 come from the database of release 1.1, which passed
+sign-off as run 11. Since release 1.0 the ports have cells of the block beside
+their pins, each clock pin has a buffer of its own, and the block carries spare
+cells. Every SRAM has a typical view only, so each figure that rests on SRAM
+timing or SRAM power is marked as an estimate.
 
 Outline
 =======
@@ -62,7 +59,7 @@ M4, 0.192 um deep and 0.024 um wide. North and south pins are on M7, 0.032 um
 wide and 0.192 um deep. The pins of an edge are spaced evenly and centred on
 their stretch. The pin list among the hand-off views gives the centre of every
 pin and of every supply strap, and it is the reference. The positions below are
-read from run 8's layout.
+read from run 11's layout.
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +170,19 @@ with the wait cut to one cycle the case fails at both.
 Clock insertion
 ---------------
 
-The block builds its own tree from each clock pin. ``core_clk`` runs unbuffered
-for about 100 um from its pin to the root buffer of the tree. The table gives
-the insertion from the pin to the registers for a rising edge. Both Liberty
-views count their clock tree paths from the edge at the pin with no driver.
-Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the pin.
+The block builds its own tree from each clock pin. Each clock pin drives a
+``BUFx12_ASAP7_75t_L`` beside it (``port_buffer_core_clk``,
+``port_buffer_hclk``), and that buffer drives the wire to the root buffer of the
+tree. The root buffer of ``core_clk`` stands at the crossbar, about 115 um from
+the pin, so its pin buffer drives 15.8 fF of wire, and at SS the edge reaches
+the root buffer about 50 ps after the pin (run 11). The top sees only the pin
+buffer's input at either clock pin.
+
+The table gives the insertion from the pin to the registers for a rising edge.
+Both Liberty views count their clock tree paths from the edge at the pin with no
+driver. Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the
+pin, which gives the pin an edge of 13.1 ps rising and 14.1 ps falling at SS
+(run 11).
 
 .. list-table::
    :header-rows: 1
@@ -185,32 +190,38 @@ Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the pin.
 
    * - clock
      - corner
-     - clock tree paths in the Liberty, min to max (ps, run 8)
-     - mean arrival at the registers in sign-off (ps, run 8)
+     - clock tree paths in the Liberty, min to max (ps, run 11)
+     - mean arrival at the registers in sign-off (ps, run 11)
    * - ``core_clk``
      - SS
-     - 320.6 to 429.2
-     - 405.6
+     - 331.2 to 445.7
+     - 400.5
    * - ``core_clk``
      - TT
-     - 231.4 to 322.6
-     - 299.9
+     - 244.5 to 339.3
+     - 300.8
    * - ``core_clk``
      - FF
-     - 181.2 to 260.9
-     - 239.5
+     - 194.5 to 277.3
+     - 243.2
    * - ``hclk``
      - SS
-     - 61.9 to 83.9
-     - 80.4
+     - 83.8 to 101.8
+     - 94.7
    * - ``hclk``
      - TT
-     - 45.9 to 64.0
-     - 60.4
+     - 62.3 to 75.7
+     - 70.3
    * - ``hclk``
      - FF
-     - 37.0 to 53.3
-     - 49.4
+     - 50.1 to 61.2
+     - 56.7
+
+The clock tree paths are single values that do not follow the edge at the pin.
+The top must therefore deliver each clock at its pin with a transition of at
+most 30 ps at SS (see "einbeck-brs specification", section Block boundary). A
+slower edge delays the pin buffer alike for every register and adds to the
+insertion in the table.
 
 Sign-off counts every port budget from the mean arrival at the block's
 registers. The integration SDC counts the same budgets from the edge at the
@@ -235,13 +246,14 @@ launch.
 Port timing
 ===========
 
-Every input goes straight into a register, except the clocks, the resets and
-``scan_en``, and every output comes straight from one. The table splits each
-period between the top and the block. The top's share is the input or output
-delay in the block's constraints and in the integration SDC. Sign-off counts it
-from the mean clock arrival at the block's registers (see Clock insertion). The
-block's share is the rest of the period after the 30 ps setup uncertainty, and
-run 8 meets it at every corner.
+Every input except the clocks, the resets and ``scan_en`` is taken into a
+register behind its port cells, and every output comes from a register through
+its port buffer (see Port cells). The table splits each period between the top
+and the block. The top's share is the input or output delay in the block's
+constraints and in the integration SDC. Sign-off counts it from the mean clock
+arrival at the block's registers (see Clock insertion). The block's share is the
+rest of the period after the 30 ps setup uncertainty, and run 11 meets it at
+every corner.
 
 .. list-table::
    :header-rows: 1
@@ -317,41 +329,57 @@ margin beyond its own.
 The block was timed with a ``BUFx4_ASAP7_75t_L`` driving every input, clocks
 included, and 5 fF on every output. The top must drive each input from a buffer
 at least that strong next to the pin, and buffer each output at the pin when
-its load is larger. Both Liberty views give the pin capacitances below. An
-output's capacitance is the block's own wire from its driver to the port, which
-the top's timer adds to the load of that port.
+its load is larger.
+
+Port cells
+----------
+
+Every signal port but ``htrans[0]`` meets one cell of the block within 3.4 um of
+its pin (run 11), so the top sees a small load at each input and a known driver
+at each output. The block's own wire to and from the port lies behind that
+cell. The port buffers are ``BUFx4_ASAP7_75t_L`` cells named after their ports,
+with the brackets dropped (``port_buffer_rel_msg_12``).
+
+Every output is driven by its port buffer, which drives nothing but the pin. The
+transition at every output into 5 fF must be at most 40 ps at every corner (see
+"einbeck-brs specification", section Block boundary). Both modes' constraints
+set that limit, and sign-off's electrical check holds the outputs to it. The
+largest transitions are given under Liberty views.
+
+Every input but the clocks, ``scan_en`` and ``htrans[0]`` has a port buffer,
+which drives the wire to the first register. On 45 inputs the pin drives the
+port buffer itself. On the other 284 the hold repair has put one or two hold
+buffers (``HB4xp67_ASAP7_75t_R``) between the pin and the port buffer, also
+beside the pin, and the pin drives the first of them (run 11). ``scan_en`` has
+no port buffer and drives a ``BUFx16f_ASAP7_75t_R`` of the repair 2.3 um from
+its pin, and ``htrans[0]`` is connected to nothing.
+
+Both Liberty views give the pin capacitances below. An output's capacitance is
+the short wire from its port buffer to the pin, which the top's timer adds to
+the load of that port.
 
 .. list-table::
    :header-rows: 1
    :widths: 38 30 32
 
    * - pins
-     - capacitance, SS / TT / FF (fF, run 8)
+     - capacitance, SS / TT / FF (fF, run 11)
      - note
    * - ``core_clk``
-     - 14.7 / 14.8 / 15.0
-     - the unbuffered net to the root buffer
+     - 1.38 / 1.47 / 1.61
+     - the pin buffer
    * - ``hclk``
-     - 3.8 / 3.9 / 4.1
-     -
-   * - ``scan_in[0]`` to ``scan_in[7]``
-     - up to 27.1 / 27.3 / 27.5
-     -
-   * - ``arr_valid``, ``arr_flit``
-     - 0.71 to 5.01 over the corners
-     -
+     - 1.34 / 1.43 / 1.57
+     - the pin buffer
+   * - ``scan_en``
+     - 2.39 / 2.56 / 2.81
+     - the repair buffer
    * - other inputs
-     - 0.67 to 4.53 over the corners
+     - 0.61 to 1.39 over the corners
      - ``htrans[0]`` 0, since it is not used
-   * - ``rel_valid``, ``rel_msg``, ``rsp_valid``, ``rsp_status``
-     - up to 8.7 at every corner
-     - the block's wire
-   * - ``scan_out[0]`` to ``scan_out[7]``
-     - 10.2 to 59.1 at every corner
-     - the block's wire
-   * - other outputs
-     - up to 2.9 at every corner
-     - the block's wire
+   * - every output
+     - 0.08 to 0.35 at every corner
+     - the wire from the port buffer
 
 Resets
 ======
@@ -475,7 +503,7 @@ M9 straps, which are the block's supply pins.
      - y = 1.071 to 197.649
 
 The pairs repeat at half the bank-unit pitch (22.248 um), with VSS 3.2 um west of
-VDD in each pair. The straps are given as run 8's LEF has them.
+VDD in each pair. The straps are given as run 11's LEF has them.
 
 The IR analysis takes the supply at the bump sites over the block, given as 25
 feed points per rail. They stand on every other pair, 44.496 um apart, every
@@ -503,28 +531,28 @@ has to be analysed again with the top's own feed points.
    * - figure
      - VDD
      - VSS
-   * - static IR drop of the block from the feed points, run 8 (estimate)
-     - 2.19% (15.4 mV)
-     - 2.07% (14.5 mV)
-   * - left of the 3% for the top's grid and bumps, run 8 (estimate)
-     - 0.81% (5.6 mV)
-     - 0.93% (6.5 mV)
+   * - static IR drop of the block from the feed points, run 11 (estimate)
+     - 2.20% (15.4 mV)
+     - 2.05% (14.3 mV)
+   * - left of the 3% for the top's grid and bumps, run 11 (estimate)
+     - 0.80% (5.6 mV)
+     - 0.95% (6.7 mV)
 
 The block's analysis holds every feed point at the ideal supply, so the top's
 drop down to each feed point adds to the block's own. The specification holds
 the block to 3% from the feed points, and where the die as a whole is held to
 3%, the top's share is the second row.
 
-The block draws 100.1 mW at TT on the sustained workload, 87.7 mW of it in the
-SRAMs (run 8, estimate). That is about 143 mA per rail, or about 5.7 mA per
+The block draws 100.4 mW at TT on the sustained workload, 87.7 mW of it in the
+SRAMs (run 11, estimate). That is about 143 mA per rail, or about 5.7 mA per
 feed point on average. The SRAM powers are stated figures on a typical-only
 model, so the power and the IR drop are both estimates.
 
 Both Liberty views give the block's leakage from the timer's power report,
-taken with the timer's default activity, as 3,680, 3,155 and 3,128 uW at SS, TT
-and FF (run 8, estimate). Its SRAM part comes from the typical-only model at
+taken with the timer's default activity, as 3,685, 3,155 and 3,128 uW at SS, TT
+and FF (run 11, estimate). Its SRAM part comes from the typical-only model at
 every corner. Sign-off's power on the workload holds 3.17 mW of leakage at TT
-(run 8, estimate).
+(run 11, estimate).
 
 Routing over the block
 ======================
@@ -553,7 +581,7 @@ The LEF's obstructions are the reference for what is open. They cover M1 to M8
 over the whole block except a window round each signal pin on its own layer,
 which is the pin grown by one spacing of that layer on every side. M9 carries
 only the supply pins and is otherwise left open. The block's extraction has
-nothing above its own grid, and its setup slack at SS is +0.05 ps (run 8). A
+nothing above its own grid, and its setup slack at SS is +1.07 ps (run 11). A
 top wire over the block adds coupling that the block's sign-off did not see, so
 the top should route over it only where it must.
 
@@ -570,7 +598,7 @@ what was shifted in.
 
    * - chain
      - clock
-     - flops (run 8)
+     - flops (run 11)
      - shifts out
    * - 0 to 6
      - ``core_clk``
@@ -587,16 +615,35 @@ what was shifted in.
 
 The flow stitches the chains after placement, so their lengths and order belong
 to one run. The flow's scan chain report of the release run lists each chain's
-flops in shift order.
+flops in shift order. The spare flip-flops are on no chain (see Spare cells).
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is held high. Every clock
 gate is then open and no SRAM is enabled, so the SRAM contents are neither read
 nor written. In functional operation ``scan_en`` must be held low, and
 sign-off times the functional mode with it at 0. ``scan_en`` may change only
-while both clocks are stopped, because it reaches every scan flop and clock
-gate (9,350 loads on run 8) and neither mode times its transitions. No settling
-time for it has been measured. Sign-off covers the functional and shift modes
-only.
+while both clocks are stopped, because it reaches every scan flop, every clock
+gate and the 24 gates of the SRAM enables (9,374 loads on run 11) and neither
+mode times its transitions. No settling time for it has been measured. Sign-off
+covers the functional and shift modes only.
+
+Spare cells
+===========
+
+The block carries 352 spare cells, so that a late functional fix can be made by
+changing metal only. They stand in sixteen clusters of 22 cells: one in each
+bank channel, four along the spine under the bank columns and two in each side
+zone, level with the bank rows. A cluster holds inverters, buffers, NAND, NOR,
+AOI, OAI and AO22 gates and two scan flip-flops, all LVT. Two ``TIELOx1`` cells
+in each cluster hold every spare input low, and every spare output is left open.
+"einbeck-brs specification", section Spare cells, gives the cells of a cluster,
+their names and how a fix takes them.
+
+The spares add nothing at the ports. The 32 spare flip-flops are clocked from
+``core_clk`` as sinks of the tree and are on no scan chain. Both netlists and
+the GDS hold the spare cells, and their leakage is part of the figures under
+Power. A fix made with them leaves the outline, the pins and the LEF as they
+are, but the Liberty views and the sign-off must then be made again from the
+new database.
 
 Hand-off views
 ==============
@@ -607,9 +654,9 @@ views). ``make handoff-record`` copies the small views (LEF, the Liberty views,
 SDC and pin order) into ``handoff/`` for commit. ``make signoff`` builds the
 views before the sign-off checks, and sign-off's rebuilt check holds the
 committed small views to the rebuild. The GDS, the netlists and the SPEF are
-built only and are not committed. The views of record are built from the
-release run's database, and the release 1.0 run record names the commit. The
-committed views name their generator in their first line.
+built only and are not committed. The views of record of release 1.1 are built
+from run 11's database. The committed views name their generator in their first
+line.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +703,7 @@ committed views name their generator in their first line.
        given under Pins, then the supply straps
 
 The SPEF is the flow's own extraction, which uses sign-off's RC rules and via
-resistances. On run 8 it equalled sign-off's SPEF at every corner but for the
+resistances. On run 11 it equalled sign-off's SPEF at every corner but for the
 date line.
 
 Liberty views
@@ -703,9 +750,9 @@ The views of a corner are written in a session of their own, with only that
 corner's libraries loaded. ``write_timing_model`` gives the late view's
 clock-to-output tables. The early view takes the same tables, each shifted by
 the difference between the latest and the earliest arrival at its port. In both
-views the transition tables give the transition at the port, behind the
-block's own wire, with the 5 fF of the constraints. At other loads they follow
-the output driver's table, with the wire's part added in quadrature.
+views the transition tables give the transition at the port, behind the port
+buffer and its wire to the pin, with the 5 fF of the constraints. At other loads
+they follow the port buffer's table, with the wire's part added in quadrature.
 
 The earliest change on an output comes sooner than the latest by the amounts
 below, which a top timed with the late view alone would miss in its hold check.
@@ -715,42 +762,42 @@ below, which a top timed with the late view alone would miss in its hold check.
    :widths: 20 40 40
 
    * - corner
-     - functional outputs, earlier by (ps, run 9)
-     - scan outputs, earlier by (ps, run 9)
+     - functional outputs, earlier by (ps, run 11)
+     - scan outputs, earlier by (ps, run 11)
    * - SS
-     - 30.5 to 81.6
-     - 33.0 to 92.6
+     - 32.9 to 79.7
+     - 34.8 to 109.7
    * - TT
-     - 20.8 to 59.5
-     - 23.2 to 71.2
+     - 22.9 to 57.6
+     - 24.3 to 79.1
    * - FF
-     - 15.5 to 47.3
-     - 17.4 to 59.6
+     - 17.2 to 45.3
+     - 18.5 to 61.2
 
-Behind the block's wire the outputs are slow to change, above all the scan
-outputs. The views carry these transitions, so the top times its first cell
-behind each port with them.
+Every output is driven by its port buffer (see Port cells), so the transitions at
+the ports are short and much alike. The views carry them, so the top times its
+first cell behind each port with them.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - outputs, largest transition with 5 fF (ps, run 9)
+   * - outputs, largest transition with 5 fF (ps, run 11)
      - SS
      - TT
      - FF
    * - ``rel_valid``, ``rel_msg``, ``rsp_valid``, ``rsp_status``
-     - 103.9
-     - 77.4
-     - 67.3
+     - 31.9
+     - 20.9
+     - 15.6
    * - ``scan_out[0]`` to ``scan_out[8]``
-     - 683.5
-     - 652.7
-     - 635.2
+     - 26.5
+     - 17.8
+     - 13.5
    * - other outputs
-     - 53.6
-     - 37.0
-     - 28.6
+     - 27.5
+     - 18.2
+     - 13.5
 
 Limits of the views
 -------------------
@@ -764,9 +811,9 @@ be timed port to port in shift, because a clock gate held in test enable passes
 no edge in the timer and most chains start behind one.
 
 The views were checked with 5 fF on every output. At another load the
-clock-to-output comes from the output driver's table, which takes the block's
-wire as lumped, and the transition from that table with the wire's part added
-in quadrature, so both are estimates there.
+clock-to-output comes from the port buffer's table, which takes the buffer's
+wire to the pin as lumped, and the transition from that table with the wire's
+part added in quadrature, so both are estimates there.
 
 The GDS holds no layout for the SRAMs. The LEF has no antenna figures, so the
 top's antenna check sees none for the block's pins.
@@ -799,35 +846,35 @@ and the flat block's timing. It covers the following.
    :header-rows: 1
    :widths: 16 14 14 20 20 16
 
-   * - worst difference to the flat block (ps, run 9)
+   * - worst difference to the flat block (ps, run 11)
      - setup
      - hold
      - earliest clock-to-output
      - latest clock-to-output
      - transition
    * - SS
-     - 0.23
-     - 0.17
-     - 0.65
-     - 0.64
+     - 0.02
+     - 0.02
+     - 0.42
+     - 0.41
      - below 0.01
    * - TT
-     - 0.13
-     - 0.06
-     - 0.61
-     - 0.61
+     - 0.01
+     - 0.01
+     - 0.33
+     - 0.32
      - below 0.01
    * - FF
-     - 0.05
-     - 0.04
-     - 0.44
-     - 0.43
+     - 0.01
+     - 0.01
+     - 0.25
+     - 0.25
      - below 0.01
 
 ``make handoff-check-broken`` breaks a copy of the views in six ways in turn: a
 setup check in the late view at SS, the early views with their arcs replaced by
 the late ones at every corner, the LEF, the pin list, the GDS and the SDC. The
-check has been seen to reject each of them (run 9). It does not compare the
+check has been seen to reject each of them (run 11). It does not compare the
 views' pin capacitances, area, leakage or clock tree paths with the database,
 and it counts the physical netlist's instances without comparing them cell by
 cell.

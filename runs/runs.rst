@@ -7,7 +7,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV (10% on the SRAMs), 30 ps setup and
 8 ps hold uncertainty, ideal clocks and placement parasitics until the clock
 tree is built. Hold is read at the fast corner, before hold repair until run 4. Cells
 count every instance, the 24 SRAMs among them; logic cells leave out the
-SRAMs and the taps. Runs 5 to 9 are
+SRAMs and the taps. Runs 5 and later are
 timed by sign-off on extracted parasitics at every corner; their columns give
 the worst of all modes and corners, and DRC counts the judged markers.
 
@@ -124,3 +124,25 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - 6,790
      - 43,088 placed
      - `Closure runs and release 1.0 <release_1_0.rst>`_
+   * - 10
+     - RTL of c278988
+     - GDS and whole sign-off in the working folder from the floorplan on: port buffers at the pins, spare cells, leaf buffers among their registers
+     - +2.2
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 6,903
+     - 43,899 placed
+     - `Release 1.1 <release_1_1.rst>`_
+   * - 11
+     - RTL of c278988
+     - the same folder from the clock tree on: SRAM clock gates beside their SRAMs, ECO hold swaps on launching flops
+     - +1.1
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 6,875
+     - 43,592 placed
+     - `Release 1.1 <release_1_1.rst>`_
