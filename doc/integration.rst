@@ -11,8 +11,9 @@ each serving 2,048 barrier groups. These notes give what the top must provide
 around each copy and what it receives. The behaviour at the ports is specified
 in "einbeck-brs interface".
 
-Figures marked run 11 come from the database of release 1.1, which passed
-sign-off as run 11. Since release 1.0 the ports have cells of the block beside
+Figures marked run 12 come from the database of release 1.1, made by the release
+run (run 12) from an empty build folder, which passed sign-off. Its layout and
+its views are those of the working run 11 to the last byte. Since release 1.0 the ports have cells of the block beside
 their pins, each clock pin has a buffer of its own, and the block carries spare
 cells. Every SRAM has a typical view only, so each figure that rests on SRAM
 timing or SRAM power is marked as an estimate.
@@ -59,7 +60,7 @@ M4, 0.192 um deep and 0.024 um wide. North and south pins are on M7, 0.032 um
 wide and 0.192 um deep. The pins of an edge are spaced evenly and centred on
 their stretch. The pin list among the hand-off views gives the centre of every
 pin and of every supply strap, and it is the reference. The positions below are
-read from run 11's layout.
+read from run 12's layout.
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +176,14 @@ The block builds its own tree from each clock pin. Each clock pin drives a
 ``port_buffer_hclk``), and that buffer drives the wire to the root buffer of the
 tree. The root buffer of ``core_clk`` stands at the crossbar, about 115 um from
 the pin, so its pin buffer drives 15.8 fF of wire, and at SS the edge reaches
-the root buffer about 50 ps after the pin (run 11). The top sees only the pin
+the root buffer about 50 ps after the pin (run 12). The top sees only the pin
 buffer's input at either clock pin.
 
 The table gives the insertion from the pin to the registers for a rising edge.
 Both Liberty views count their clock tree paths from the edge at the pin with no
 driver. Sign-off's mean arrival includes a ``BUFx4_ASAP7_75t_L`` that drives the
 pin, which gives the pin an edge of 13.1 ps rising and 14.1 ps falling at SS
-(run 11).
+(run 12).
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +191,8 @@ pin, which gives the pin an edge of 13.1 ps rising and 14.1 ps falling at SS
 
    * - clock
      - corner
-     - clock tree paths in the Liberty, min to max (ps, run 11)
-     - mean arrival at the registers in sign-off (ps, run 11)
+     - clock tree paths in the Liberty, min to max (ps, run 12)
+     - mean arrival at the registers in sign-off (ps, run 12)
    * - ``core_clk``
      - SS
      - 331.2 to 445.7
@@ -252,7 +253,7 @@ its port buffer (see Port cells). The table splits each period between the top
 and the block. The top's share is the input or output delay in the block's
 constraints and in the integration SDC. Sign-off counts it from the mean clock
 arrival at the block's registers (see Clock insertion). The block's share is the
-rest of the period after the 30 ps setup uncertainty, and run 11 meets it at
+rest of the period after the 30 ps setup uncertainty, and run 12 meets it at
 every corner.
 
 .. list-table::
@@ -335,7 +336,7 @@ Port cells
 ----------
 
 Every signal port but ``htrans[0]`` meets one cell of the block within 3.4 um of
-its pin (run 11), so the top sees a small load at each input and a known driver
+its pin (run 12), so the top sees a small load at each input and a known driver
 at each output. The block's own wire to and from the port lies behind that
 cell. The port buffers are ``BUFx4_ASAP7_75t_L`` cells named after their ports,
 with the brackets dropped (``port_buffer_rel_msg_12``).
@@ -350,7 +351,7 @@ Every input but the clocks, ``scan_en`` and ``htrans[0]`` has a port buffer,
 which drives the wire to the first register. On 45 inputs the pin drives the
 port buffer itself. On the other 284 the hold repair has put one or two hold
 buffers (``HB4xp67_ASAP7_75t_R``) between the pin and the port buffer, also
-beside the pin, and the pin drives the first of them (run 11). ``scan_en`` has
+beside the pin, and the pin drives the first of them (run 12). ``scan_en`` has
 no port buffer and drives a ``BUFx16f_ASAP7_75t_R`` of the repair 2.3 um from
 its pin, and ``htrans[0]`` is connected to nothing.
 
@@ -363,7 +364,7 @@ the load of that port.
    :widths: 38 30 32
 
    * - pins
-     - capacitance, SS / TT / FF (fF, run 11)
+     - capacitance, SS / TT / FF (fF, run 12)
      - note
    * - ``core_clk``
      - 1.38 / 1.47 / 1.61
@@ -503,7 +504,7 @@ M9 straps, which are the block's supply pins.
      - y = 1.071 to 197.649
 
 The pairs repeat at half the bank-unit pitch (22.248 um), with VSS 3.2 um west of
-VDD in each pair. The straps are given as run 11's LEF has them.
+VDD in each pair. The straps are given as run 12's LEF has them.
 
 The IR analysis takes the supply at the bump sites over the block, given as 25
 feed points per rail. They stand on every other pair, 44.496 um apart, every
@@ -531,10 +532,10 @@ has to be analysed again with the top's own feed points.
    * - figure
      - VDD
      - VSS
-   * - static IR drop of the block from the feed points, run 11 (estimate)
+   * - static IR drop of the block from the feed points, run 12 (estimate)
      - 2.20% (15.4 mV)
      - 2.05% (14.3 mV)
-   * - left of the 3% for the top's grid and bumps, run 11 (estimate)
+   * - left of the 3% for the top's grid and bumps, run 12 (estimate)
      - 0.80% (5.6 mV)
      - 0.95% (6.7 mV)
 
@@ -544,15 +545,15 @@ the block to 3% from the feed points, and where the die as a whole is held to
 3%, the top's share is the second row.
 
 The block draws 100.4 mW at TT on the sustained workload, 87.7 mW of it in the
-SRAMs (run 11, estimate). That is about 143 mA per rail, or about 5.7 mA per
+SRAMs (run 12, estimate). That is about 143 mA per rail, or about 5.7 mA per
 feed point on average. The SRAM powers are stated figures on a typical-only
 model, so the power and the IR drop are both estimates.
 
 Both Liberty views give the block's leakage from the timer's power report,
 taken with the timer's default activity, as 3,685, 3,155 and 3,128 uW at SS, TT
-and FF (run 11, estimate). Its SRAM part comes from the typical-only model at
+and FF (run 12, estimate). Its SRAM part comes from the typical-only model at
 every corner. Sign-off's power on the workload holds 3.17 mW of leakage at TT
-(run 11, estimate).
+(run 12, estimate).
 
 Routing over the block
 ======================
@@ -581,7 +582,7 @@ The LEF's obstructions are the reference for what is open. They cover M1 to M8
 over the whole block except a window round each signal pin on its own layer,
 which is the pin grown by one spacing of that layer on every side. M9 carries
 only the supply pins and is otherwise left open. The block's extraction has
-nothing above its own grid, and its setup slack at SS is +1.07 ps (run 11). A
+nothing above its own grid, and its setup slack at SS is +1.07 ps (run 12). A
 top wire over the block adds coupling that the block's sign-off did not see, so
 the top should route over it only where it must.
 
@@ -598,7 +599,7 @@ what was shifted in.
 
    * - chain
      - clock
-     - flops (run 11)
+     - flops (run 12)
      - shifts out
    * - 0 to 6
      - ``core_clk``
@@ -622,7 +623,7 @@ gate is then open and no SRAM is enabled, so the SRAM contents are neither read
 nor written. In functional operation ``scan_en`` must be held low, and
 sign-off times the functional mode with it at 0. ``scan_en`` may change only
 while both clocks are stopped, because it reaches every scan flop, every clock
-gate and the 24 gates of the SRAM enables (9,374 loads on run 11) and neither
+gate and the 24 gates of the SRAM enables (9,374 loads on run 12) and neither
 mode times its transitions. No settling time for it has been measured. Sign-off
 covers the functional and shift modes only.
 
@@ -655,7 +656,7 @@ SDC and pin order) into ``handoff/`` for commit. ``make signoff`` builds the
 views before the sign-off checks, and sign-off's rebuilt check holds the
 committed small views to the rebuild. The GDS, the netlists and the SPEF are
 built only and are not committed. The views of record of release 1.1 are built
-from run 11's database. The committed views name their generator in their first
+from run 12's database. The committed views name their generator in their first
 line.
 
 .. list-table::
@@ -703,7 +704,7 @@ line.
        given under Pins, then the supply straps
 
 The SPEF is the flow's own extraction, which uses sign-off's RC rules and via
-resistances. On run 11 it equalled sign-off's SPEF at every corner but for the
+resistances. On run 12 it equalled sign-off's SPEF at every corner but for the
 date line.
 
 Liberty views
@@ -762,8 +763,8 @@ below, which a top timed with the late view alone would miss in its hold check.
    :widths: 20 40 40
 
    * - corner
-     - functional outputs, earlier by (ps, run 11)
-     - scan outputs, earlier by (ps, run 11)
+     - functional outputs, earlier by (ps, run 12)
+     - scan outputs, earlier by (ps, run 12)
    * - SS
      - 32.9 to 79.7
      - 34.8 to 109.7
@@ -782,7 +783,7 @@ first cell behind each port with them.
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - outputs, largest transition with 5 fF (ps, run 11)
+   * - outputs, largest transition with 5 fF (ps, run 12)
      - SS
      - TT
      - FF
@@ -846,7 +847,7 @@ and the flat block's timing. It covers the following.
    :header-rows: 1
    :widths: 16 14 14 20 20 16
 
-   * - worst difference to the flat block (ps, run 11)
+   * - worst difference to the flat block (ps, run 12)
      - setup
      - hold
      - earliest clock-to-output
@@ -874,7 +875,7 @@ and the flat block's timing. It covers the following.
 ``make handoff-check-broken`` breaks a copy of the views in six ways in turn: a
 setup check in the late view at SS, the early views with their arcs replaced by
 the late ones at every corner, the LEF, the pin list, the GDS and the SDC. The
-check has been seen to reject each of them (run 11). It does not compare the
+check has been seen to reject each of them on run 11's views, which are run 12's byte for byte. It does not compare the
 views' pin capacitances, area, leakage or clock tree paths with the database,
 and it counts the physical netlist's instances without comparing them cell by
 cell.

@@ -60,10 +60,27 @@ Run 10 (leaf buffers moved, routed database before the ECO)::
   clknet_4_2__leaf_g_bank[0].u_bank.result_clk              BUFx12_ASAP7_75t_L      7  42.6   31.4     7.48   28.7   23.9
   leaf nets 1038, worst sink slew at TT 30.5 ps
 
+Release run (run 12, the same before and after the ECO, equal to run 11's; SRAM
+clock gates now stand beside their SRAMs, which moved the tree a little)::
+
+  net                                                      driver              sinks  box  reach  wire fF  SS ps  TT ps
+  clknet_3_7_0_g_queue[0].u_queue.g_entry[1].entry_clk BUFx12_ASAP7_75t_L      11    58.5     28.8    13.06    42.1    34.7
+  clknet_3_7_0_g_queue[0].u_queue.g_entry[0].entry_clk BUFx12_ASAP7_75t_L      11    55.8     27.3    13.22    38.9    30.8
+  clknet_3_5_0_g_queue[0].u_queue.g_entry[0].entry_clk BUFx12_ASAP7_75t_L       8    58.3     28.9    12.57    38.4    30.8
+  clknet_3_7__leaf_g_queue[0].u_queue.g_entry[2].entry_clk BUFx12_ASAP7_75t_L      11    54.9     28.2    11.89    37.6    30.3
+  clknet_3_5_0_g_queue[0].u_queue.g_entry[1].entry_clk BUFx12_ASAP7_75t_L       8    59.5     29.2    12.45    36.3    28.3
+  clknet_3_7__leaf_g_queue[0].u_queue.g_entry[3].entry_clk BUFx12_ASAP7_75t_L      11    61.3     30.2    11.69    35.0    27.3
+  clknet_3_5__leaf_g_queue[0].u_queue.g_entry[2].entry_clk BUFx12_ASAP7_75t_L       8    57.5     28.4    11.45    31.5    24.5
+  clknet_4_6__leaf_g_bank[0].u_bank.result_clk   BUFx12_ASAP7_75t_L       9    51.5     27.7    10.14    30.6    24.4
+  clknet_4_7__leaf_g_bank[0].u_bank.result_clk   BUFx12_ASAP7_75t_L      12    44.8     24.4     7.80    29.4    24.1
+  clknet_3_6_0_g_queue[0].u_queue.g_entry[0].entry_clk BUFx12_ASAP7_75t_L      18    23.0     11.1     7.07    29.6    23.3
+  leaf nets 1034, worst sink slew at TT 34.7 ps
+
 The worst register clock pin slew at TT fell from 59.2 ps (61.3 ps before the
-swaps) to 30.5 ps before the ECO, with 29.5 ps in hand against the limit, and the
-ECO turned no cell for clock slew (``eco: 0 cells turned for clock pin slew``).
-The final database gives the same table, since the ECO touched no clock net.
+swaps) to 30.5 ps in run 10 and 34.7 ps in the release run, before the ECO, with
+25.3 ps in hand against the limit, and the ECO turned no cell for clock slew
+(``eco: 0 cells turned for clock pin slew``). The final database gives the same
+table, since the ECO touched no clock net. Sign-off reads the same 34.7 ps.
 The reach to the farthest register fell from up to 50 um to about 30 um. The
 bounding boxes grew, because the builder's clusters in this run span up to 60 um;
 the slew stays low because the buffer now stands in the middle of them.

@@ -87,5 +87,28 @@ and turns one cell of each missing path a flavour slower where setup allows
 and one miss of 1.4 ps had no cell with 40 ps of setup slack to spare. The setup
 slack needed for a swap was then lowered to 25 ps.
 
-Not done: the comparison was not repeated on the next run's database, and the
-global router's estimate itself was not changed.
+Release 1.1
+===========
+
+The comparison was repeated on the release run's final database (run 12) with
+``make hold-compare``, which times it at FF from the global-route estimate and
+from the extracted SPEF, as above::
+
+  slack, endpoints within 10 ps of a miss:  n   392  median   3.2  p90  12.2  p95  14.1  p99  17.9  max  29.0
+  slack, endpoints within 20 ps of a miss:  n  6762  median   0.5  p90   2.8  p95   5.9  p99  12.4  max  29.0
+  slack, endpoints within 30 ps of a miss:  n 10505  median   0.5  p90   3.7  p95   6.5  p99  12.3  max  29.0
+  slack, endpoints within 60 ps of a miss:  n 16712  median   0.5  p90   4.8  p95   7.5  p99  12.8  max  29.0
+  launch clock arrival:                     n 14412  median  15.9  p90  20.1  p95  21.4  p99  25.3  max  29.0
+  capture clock arrival:                    n 14412  median  15.9  p90  20.2  p95  21.4  p99  24.7  max  29.0
+  data path delay:                          n 14412  median   0.3  p90   1.9  p95   3.1  p99   6.5  max  18.6
+  every clock pin's arrival:                n  9406  median  15.9  p90  20.0  p95  21.2  p99  24.5  max  29.0  mean 15.2
+
+The tail near a miss is smaller than on run 6 (95th percentile 5.9 ps against
+9.1 ps within 20 ps of a miss), and the clock arrival differs by 15.9 ps at the
+median, against 19.7 ps, since the clock pin buffer now drives the root wire.
+The largest slack difference, 29.0 ps, equals the largest clock arrival
+difference, and launch and capture differ alike at the median, as before. The 10 ps margin at global route left two hold misses
+after extraction on the release database, which the ECO mended by turning two
+configuration registers RVT (``runs/release_1_1.rst``).
+
+Not done: the global router's estimate itself was not changed.

@@ -146,3 +146,14 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - 6,875
      - 43,592 placed
      - `Release 1.1 <release_1_1.rst>`_
+   * - 12
+     - RTL of c278988
+     - release run: ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at b7bd800, then ``--release``
+     - +1.1
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 6,875
+     - 43,592 placed
+     - `Release 1.1 <release_1_1.rst>`_
