@@ -143,7 +143,7 @@ seven banks and R13 in the layout's spare cells.
      - Every spare flip-flop is connected to ``core_clk`` before the tree is
        built and becomes a sink of its nearest leaf, with its other inputs
        tied low ("einbeck-brs specification", section Spare cells).
-     - run 10
+     - sign-off's ``constrained`` check in run 12 (the release run), and ``make check-floorplan-broken``, which rejects a spare flip-flop cut from its clock
    * - S1
      - After a short fabric reset, the old access's acknowledge can complete the
        next AHB access, because it arrives after the slave has already loaded

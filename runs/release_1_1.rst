@@ -66,8 +66,11 @@ spare flip-flops named and left out), the four-state simulation, the design
 targets and the view check (``check_handoff: all passed``). Run 12's final DEF,
 netlist and views equal run 11's byte for byte, and its ECO chose the same three
 swaps, so every figure of run 11 is run 12's as well. ``signoff run
-signoff/einbeck_brs.toml --release`` on run 12's build folder then gave
-RELEASE_VERDICT
+signoff/einbeck_brs.toml --release`` on run 12's build folder at commit 27da6e8 then gave
+SIGNOFF PASS, 30 checks passed, ``rebuilt`` (9 of 9) and ``record`` (25 of 25) among them, not applicable frozen, antenna, levels and faults::
+
+    SIGNOFF PASS einbeck_brs: 30 passed; not applicable: frozen, antenna, levels, faults
+
 
 Before and after
 ================
