@@ -72,8 +72,13 @@ $(ECO_BUILD)/edit.odb: $(ECO_BUILD)/edit.hash | $(FLOW_BUILD)/final.gds
 	python3 eco/check_base.py --sums eco/base_release_1_1.sha256 --build $(FLOW_BUILD) > $(ECO_BUILD)/reports/base_check.txt
 	$(call eco_stage,edit,$(OPENROAD) eco/edit.tcl)
 
+# Up to six rounds, each in a session of its own, until no new corner is too close to a held one
 $(ECO_BUILD)/route.def: $(ECO_BUILD)/route.hash | $(ECO_BUILD)/edit.odb
-	$(call eco_stage,route,$(OPENROAD) eco/route.tcl)
+	rm -f $(ECO_BUILD)/route_keepouts.txt $(ECO_BUILD)/route_scratch.def
+	for round in 1 2 3 4 5 6; do \
+	  $(MAKE) --no-print-directory eco-route-round ROUTE_ROUND=$$round || exit 1; \
+	  test -f $(ECO_BUILD)/route_scratch.def && break; \
+	done; test -f $(ECO_BUILD)/route_scratch.def || { echo "eco: corners still too close after six rounds"; exit 1; }
 	$(call eco_stage,splice,python3 eco/splice.py --changed-def $(ECO_BUILD)/edit.def \
 	  --routed-def $(ECO_BUILD)/route_scratch.def --nets $(ECO_BUILD)/changed_nets.txt \
 	  --pin-order $(ECO_BUILD)/pin_order.txt --out $@)
@@ -87,6 +92,10 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.hash | $(ECO_BUILD)/final.odb
 # Masks: the ECO's GDS against release 1.1's, layer by layer. Nothing below M1 may change,
 # nor M5 and above with their vias, since the change was routed on M2 to M4.
 ECO_UNCHANGED_LAYERS := base,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+.PHONY: eco-route-round
+eco-route-round:
+	$(call eco_stage,route_$(ROUTE_ROUND),ROUTE_ROUND=$(ROUTE_ROUND) $(OPENROAD) eco/route.tcl)
+
 .PHONY: eco-masks eco-masks-broken
 eco-masks: $(ECO_BUILD)/final.gds
 	@mkdir -p $(ECO_BUILD)/masks
