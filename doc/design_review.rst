@@ -9,7 +9,9 @@ and the run that covers it. No requirement was eased. S1 comes from a second
 review of the register access, and M1 and M2 from the Murphi models described in
 "einbeck-brs specification", section Model checking. R12 and R13 are faults of
 the plan that came to light later, R12 when the bench was first built at six and
-seven banks and R13 in the layout's spare cells.
+seven banks and R13 in the layout's spare cells. R14 to R18 are faults found in
+the plan of release 1.2, the metal-only change of release 1.1 described in
+"einbeck-brs specification", section Releases.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +146,51 @@ seven banks and R13 in the layout's spare cells.
        built and becomes a sink of its nearest leaf, with its other inputs
        tied low ("einbeck-brs specification", section Spare cells).
      - sign-off's ``constrained`` check in run 12 (the release run), and ``make check-floorplan-broken``, which rejects a spare flip-flop cut from its clock
+   * - R14
+     - The base of release 1.2 was to be checked against a checksum of release
+       1.1's GDS. The GDS carries the time it was written, so no rebuild can
+       repeat that checksum.
+     - medium
+     - The base is checked by checksums of the final DEF and the netlist, which
+       a rebuild repeats byte for byte. The GDS is compared with release 1.1's
+       layer by layer.
+     - run 14
+   * - R15
+     - Sign-off allows twelve bench runs and the design description has eleven.
+       Adding runs for release 1.2 would take the list past that limit.
+     - medium
+     - The patched bench checks the change inside its existing runs.
+       ``test=stepping`` returns credits at the slowest return that 12 credits
+       keep at full rate, ``test=backpressure`` returns them one cycle later
+       and returns a thirteenth credit, and every STATUS check expects the
+       revision.
+     - run 14
+   * - R16
+     - Twelve credits into a downstream that holds eight messages per engine.
+       After a core reset each engine sends twelve messages before the first
+       credit returns, and the downstream overflows.
+     - high
+     - Release 1.2 is stated as not a drop-in replacement for release 1.1, and
+       "einbeck-brs integration notes" say so first, in section Release 1.2.
+     - run 14
+   * - R17
+     - The plan let the router move untouched nets, where the layout keeps
+       only 1.07 ps of setup margin at SS (bank 0's compute stage) and 0.4 ps
+       of hold margin at FF (bank 5's mask write data).
+     - high
+     - Every untouched net is held by making it a special net in a scratch
+       session read from the DEF. Only the changed nets are routed and spliced
+       back, and a goal bounds ``nets_rerouted`` by the net count of the
+       change list.
+     - run 14
+   * - R18
+     - A mutant that undoes the change would show that the bench sees it, but
+       sign-off draws its own mutants and cannot be made to pick that one.
+     - medium
+     - Two fault entries of the ECO's sign-off configuration each undo one
+       change in the patched copy, the credits back to 8 and the revision back
+       to 0, and each must fail the bench.
+     - run 14
    * - S1
      - After a short fabric reset, the old access's acknowledge can complete the
        next AHB access, because it arrives after the slave has already loaded

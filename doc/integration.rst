@@ -9,7 +9,8 @@ multicast replication from its east edge, and is configured over the fabric's
 AHB-Lite interconnect on its south edge. The switch top places eight copies,
 each serving 2,048 barrier groups. These notes give what the top must provide
 around each copy and what it receives. The behaviour at the ports is specified
-in "einbeck-brs interface".
+in "einbeck-brs interface". Release 1.2 changes the release credits and is not a
+drop-in replacement for release 1.1 (see `Release 1.2`_).
 
 Figures marked run 12 come from the database of release 1.1, made by the release
 run (run 12) from an empty build folder, which passed sign-off. Its layout and
@@ -428,12 +429,13 @@ low and E the first at which it is sampled high again.
 
 A core reset leaves every group disabled, with empty slots and epoch 0. The
 masks are kept, so a STATE write alone can enable a group again with its old
-mask. Every engine restarts with 8 credits, the credit error flags are clear and
-the staged MASK_LO is zero. The downstream must be reset with ``core_rst_n`` and
-must return no credit for a message sent before the reset. While the core is in
-reset or clearing its state, every AHB access that needs the core ends in
-ERROR, STATUS included. An access in progress when ``core_rst_n`` falls ends in
-ERROR unless the core answered first.
+mask. Every engine restarts with ``RELEASE_CREDITS`` credits (8 in release 1.1,
+12 in release 1.2), the credit error flags are clear and the staged MASK_LO is
+zero. The downstream must be reset with ``core_rst_n`` and must return no credit
+for a message sent before the reset. While the core is in reset or clearing its
+state, every AHB access that needs the core ends in ERROR, STATUS included. An
+access in progress when ``core_rst_n`` falls ends in ERROR unless the core
+answered first.
 
 Fabric reset alone. It returns the AHB slave to idle and touches no arrival,
 status, queue or message. While ``hresetn`` is low the slave shows
@@ -458,20 +460,73 @@ tag. The sources must keep each group's epochs inside the window given in
 Downstream multicast replication
 ================================
 
-The engines' credit counters start at the parameter ``RELEASE_CREDITS``, 8,
-which must equal the downstream's buffer depth per engine. To keep one message
-per cycle on an engine, the downstream must return each credit within five
-cycles of taking its message. A deeper downstream buffer can be used by raising
-the parameter. A credit beyond the count sets that engine's sticky error flag in
-STATUS. The downstream must be reset with ``core_rst_n``, because a core reset
-restarts every engine with full credits.
+The engines' credit counters start at the parameter ``RELEASE_CREDITS``, which
+must equal the downstream's buffer depth per engine. It is 8 in release 1.1 and
+12 in release 1.2. To keep one message per cycle on an engine, the downstream
+must return each credit within five cycles of taking its message in release 1.1
+and within nine cycles in release 1.2. A downstream of another depth needs a
+release of the block built for it. A credit beyond the count sets that engine's
+sticky error flag in STATUS. The downstream must be reset with ``core_rst_n``,
+because a core reset restarts every engine with full credits.
+
+Release 1.2
+===========
+
+Release 1.2 is not a drop-in replacement for release 1.1. A top whose
+replication stage holds 8 messages per engine overflows it after a core reset,
+because every engine restarts with 12 credits and sends 12 messages before the
+first credit returns. Such a top must keep release 1.1.
+
+Release 1.2 is a metal-only change of release 1.1, made from the spare cells,
+for a replication stage that holds 12 messages per engine. The top sees the
+differences below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - downstream buffer depth per engine, and each engine's credits after a
+       core reset
+     - 8
+     - 12
+   * - cycles from the downstream taking a message to its credit pulse being
+       sampled, at one message per cycle
+     - 5
+     - 9
+   * - STATUS[15:12], metal revision
+     - 0
+     - 1
+
+The return time follows from the credit loop (see "einbeck-brs specification",
+section Release engines and credits). The message registered at edge m takes a
+credit at m, and a pulse sampled at edge j can be spent by the message of edge
+j+2. With 12 credits the message at m+12 needs the credit of the message at m,
+so the pulse must be sampled by edge m+10. The downstream takes the message at
+m+1, which leaves it nine cycles. A return that would take an engine above 12
+credits sets its credit error flag. Software can tell the releases apart by
+STATUS[15:12].
+
+Nothing physical changes. The pins, the outline, the power grid and its feed
+points, the clocks and the LEF abstract are those of release 1.1.
+
+Of the hand-off views, release 1.2's LEF abstract, pin order and port
+constraints equal release 1.1's. In its Liberty views the clock-to-output arcs
+of ``rel_msg[103]`` and ``rel_msg[12]`` are up to 27.8 and 20.9 ps later at SS
+(late view), because new wires of the change run beside their nets in the
+engines. The other ``rel_msg`` arcs move by at most 4.2 ps, and every other
+table by less than 0.5 ps (run 14). A top that uses release 1.2 must read its
+own Liberty views.
 
 AHB-Lite
 ========
 
 Each copy decodes ``haddr[14:0]``, so it takes a 32 KB window of the fabric's
 address space, and the top decodes ``hsel`` for each copy. STATUS[11:8] reads
-the number of banks (8). The slave has no burst, protection or master lock
+the number of banks (8) and STATUS[15:12] the metal revision (see
+`Release 1.2`_). The slave has no burst, protection or master lock
 signals and takes word transfers only. ``htrans[0]`` is not used, since NONSEQ
 and SEQ are taken alike. Every taken transfer has at least one wait state.
 Every access that reaches the group state inserts wait states while it crosses
@@ -644,7 +699,7 @@ The spares add nothing at the ports. The 32 spare flip-flops are clocked from
 the GDS hold the spare cells, and their leakage is part of the figures under
 Power. A fix made with them leaves the outline, the pins and the LEF as they
 are, but the Liberty views and the sign-off must then be made again from the
-new database.
+new database. Release 1.2 is such a fix.
 
 Hand-off views
 ==============

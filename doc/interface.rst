@@ -8,7 +8,8 @@ completed barrier on four release lanes. An AHB-Lite slave on its own clock
 gives access to the member mask and the state of each of the 256 x BANKS
 groups. This document gives what a testbench sees at the ports. The barrier
 rules that decide each status are in "einbeck-brs specification", section
-Barrier rules.
+Barrier rules. It covers releases 1.1 and 1.2, which differ only in the release
+credits and in the revision that STATUS reads.
 
 Conventions
 ===========
@@ -265,13 +266,28 @@ Release lanes
 
 A message is sent by one cycle of ``rel_valid`` high, and an engine sends at
 most one message per cycle. There is no ready. The downstream returns one credit
-per cycle of ``rel_credit`` high. Each engine starts with ``RELEASE_CREDITS`` (8)
+per cycle of ``rel_credit`` high. Each engine starts with ``RELEASE_CREDITS``
 credits, spends one per message and sends nothing while it has none. A credit
 returned in the same cycle as a message is counted with it.
 
 An engine keeps one message per cycle when the credit for a message sampled at
-edge n is sampled by edge n+5. A credit that would take the count above 8 sets
-that engine's sticky credit error flag (STATUS[3:0]), and the count stays at 8.
+edge n is sampled by the edge given below. A credit that would take the count
+above ``RELEASE_CREDITS`` sets that engine's sticky credit error flag
+(STATUS[3:0]), and the count stays at ``RELEASE_CREDITS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - release
+     - ``RELEASE_CREDITS``
+     - credit sampled by edge
+   * - 1.1
+     - 8
+     - n+5
+   * - 1.2
+     - 12
+     - n+9
 
 Every completion makes one message on each engine whose 16 ports include a
 member, and none on the other engines. A double completion (see "einbeck-brs
@@ -344,8 +360,8 @@ register r of group g is at byte address 16g + 4r.
      - STATUS
      - group field ignored. A one in bit e of hwdata[3:0] clears engine e's
        credit error flag, other bits are ignored.
-     - [3:0] credit error flags of engines 0 to 3, [11:8] BANKS, other bits
-       zero
+     - [3:0] credit error flags of engines 0 to 3, [11:8] BANKS, [15:12]
+       metal revision (0 in release 1.1, 1 in release 1.2), other bits zero
 
 Mask bit p is set when port p is a member. A mask that was never written reads
 undefined data, so a group must get its mask (MASK_LO, then MASK_HI) before a
@@ -392,9 +408,10 @@ the first edge at which it is sampled high again.
 
 After a core reset every group is disabled with empty slots and epoch 0, and an
 arrival to it is answered NON_MEMBER until a MASK_HI or STATE write enables it.
-Masks are kept. Every engine has 8 credits, the credit error flags are clear and
-the staged MASK_LO is zero. The downstream must be reset with ``core_rst_n`` and
-must return no credit for a message sent before the reset.
+Masks are kept. Every engine has ``RELEASE_CREDITS`` credits, the credit error
+flags are clear and the staged MASK_LO is zero. The downstream must be reset
+with ``core_rst_n`` and must return no credit for a message sent before the
+reset.
 
 Fabric reset. Let F be the first edge at which ``hresetn`` is sampled high after
 a reset.

@@ -19,6 +19,40 @@ The ports, the formats and the register fields are given in "einbeck-brs
 interface". This document describes how the design produces that behaviour and
 why its sizes are what they are.
 
+Releases
+========
+
+Release 1.1 is the signed-off layout. Release 1.2 is a metal-only change of it,
+made from the spare cells (see `Spare cells`_). Its base layers are those of
+release 1.1, the new function is built from spare cells and new wires, and
+sign-off proves the result equal to the changed RTL. Pins, outline, power and
+clocks are the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``RELEASE_CREDITS``, the downstream's buffer depth per engine
+     - 8
+     - 12
+   * - cycles the downstream has to return a credit at full rate (see
+       `Release engines and credits`_)
+     - 5
+     - 9
+   * - STATUS[15:12], metal revision
+     - 0
+     - 1
+
+The RTL described here is release 1.1's. Release 1.2's RTL differs from it in
+two constants, the top-level parameter ``RELEASE_CREDITS`` and the upper
+constant of the status word. That patch and the change list are kept with the
+ECO's patches. Release 1.2 is not a drop-in replacement for release 1.1, because
+a downstream that holds 8 messages per engine overflows after a core reset (see
+"einbeck-brs integration notes", section Release 1.2).
+
 Parameters
 ==========
 
@@ -37,9 +71,10 @@ Parameters
      - 4
      - Completion queue entries per bank, derived under `Completion credits`_.
    * - ``RELEASE_CREDITS``
-     - 8
+     - 8 or 12
      - Buffer depth of the downstream multicast replication, and the reset
-       value of each release engine's credit counter.
+       value of each release engine's credit counter. It is 8 in release 1.1
+       and 12 in release 1.2.
    * - ``RESET_HOLD_CYCLES``
      - 16
      - hclk cycles that the AHB slave waits after a fabric reset before it
@@ -566,17 +601,20 @@ are fixed per bank out of the bank and queue registers, where synthesis would
 turn them into constants.
 
 The downstream multicast replication must be reset with ``core_rst_n``. Each
-engine's credit counter therefore resets to ``RELEASE_CREDITS`` (8). It counts
-down per message and up per ``rel_credit`` pulse. A pulse that would take it
-above 8 sets that engine's sticky credit error flag (STATUS[3:0]), and the
-counter stays at 8.
+engine's credit counter therefore resets to ``RELEASE_CREDITS``, which is 8 in
+release 1.1 and 12 in release 1.2. It counts down per message and up per
+``rel_credit`` pulse. A pulse that would take it above ``RELEASE_CREDITS`` sets
+that engine's sticky credit error flag (STATUS[3:0]), and the counter stays at
+``RELEASE_CREDITS``. The counter has four bits in both releases.
 
 The credit loop sets the downstream's return time. A message registered at
 edge m uses a credit at m. A ``rel_credit`` pulse sampled at edge j is
 registered, raises the counter at j+1 and can be used by the message of edge
-j+2. With 8 credits an engine keeps one message per cycle when the credit of
-the message at m is usable by the message at m+8, so j <= m+6. The downstream
-takes the message at edge m+1, so it has five cycles to return the credit.
+j+2. With 12 credits (release 1.2) an engine keeps one message per cycle when
+the credit of the message at m is usable by the message at m+12, so
+j <= m+10. The downstream takes the message at edge m+1, so it has nine cycles
+to return the credit. With the 8 credits of release 1.1 the credit must be
+usable at m+8, so j <= m+6 and the downstream has five cycles.
 
 Register access
 ===============
@@ -604,7 +642,8 @@ Register map. How each access is served is shown below.
      - the state word, one bank turn
    * - STATUS
      - served by the configuration port, clears flags
-     - served by the configuration port
+     - served by the configuration port. Bits [15:12] give the metal
+       revision, 0 in release 1.1 and 1 in release 1.2.
 
 Staging MASK_LO and committing all 64 bits with MASK_HI keeps the mask from ever
 being half old and half new. Because the commit restarts the group, changing a
@@ -1109,8 +1148,10 @@ the pin.
    * - ports
      - cell
      - placement
-   * - every input but the clocks
-     - ``port_buffer_NAME``, ``BUFx4_ASAP7_75t_L``
+   * - every input but the clocks and ``scan_en``
+     - ``port_buffer_NAME``, ``BUFx4_ASAP7_75t_L``. On 284 inputs one or two
+       hold buffers (``HB4xp67_ASAP7_75t_R``) of the hold repair stand at the
+       pin in front of it, and the pin drives the first of them.
      - inside the core edge in line with the pin, after global placement; the
        buffer drives the wire to the first register, up to about 100 um for the
        lanes
@@ -1122,6 +1163,9 @@ the pin.
      - ``port_buffer_scan_in_N``, ``port_buffer_scan_out_N``, ``BUFx4``
      - placed by the chain stitching, since a chain's head and tail can lie
        anywhere in the block
+   * - ``scan_en``
+     - a ``BUFx16f_ASAP7_75t_R``, which repair put in place of the port buffer
+     - at the pin, where the port buffer stood
    * - ``core_clk``, ``hclk``
      - ``port_buffer_core_clk``, ``port_buffer_hclk``, ``BUFx12_ASAP7_75t_L``
      - inserted after the tree is built, between the pin and the tree's root
@@ -1509,6 +1553,10 @@ passes only if the workload run fails on the rate.
      - 3.000
      - 6 to 6
      - ``make bench-banks BANKS=6``
+
+The figures are release 1.1's. Release 1.2 runs the same list on a copy of the
+bench that the ECO's patches set to 12 credits and to the revision in STATUS
+(see "einbeck-brs design review", R15).
 
 The bench keeps its queues per bank in eight places at any bank count, because
 Verilator 5.046 mixes up the queues of an unpacked array whose size is not a

@@ -157,3 +157,25 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - 6,875
      - 43,592 placed
      - `Release 1.1 <release_1_1.rst>`_
+   * - 13
+     - RTL of c278988 with release 1.2's patch
+     - release 1.2 in the working folder on run 11's database: change list, routing in five rounds, sign-off of release 1.2
+     - +1.1
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 6,875
+     - 43,592 placed, 25 spares taken
+     - `Release 1.2 <release_1_2.rst>`_
+   * - 14
+     - RTL of c278988 with release 1.2's patch
+     - release run: ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at bca1b73, both releases, then ``--release`` on both
+     - +1.1
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 6,875
+     - 43,592 placed, 25 spares taken
+     - `Release 1.2 <release_1_2.rst>`_

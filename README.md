@@ -8,7 +8,23 @@ The picture is the layout of run 12, cells in grey, spare cells in yellow and po
 
 ## Status
 
-Release 1.1 is **signed off**. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit b7bd800 with an empty build folder (run 12) gave SIGNOFF PASS with `signoff/pending` empty, 29 checks passed, among them `rebuilt`, which holds the committed hand-off views in `handoff/` to the rebuild, and our own checks passed on its netlist and views. `signoff run signoff/einbeck_brs.toml --release` on run 12's build folder at commit 27da6e8 then gave SIGNOFF PASS, 30 checks passed, `rebuilt` (9 of 9) and `record` (25 of 25) among them, not applicable frozen, antenna, levels and faults. Run 12 repeats run 11, made in the working folder, byte for byte (`runs/release_1_1.rst`). Release 1.1 gives the top an early and a late Liberty view per corner, a cell beside every port with outputs held to 40 ps, a buffer at each clock pin, clock leaf buffers among their registers, and 352 spare cells for metal-only fixes. Release 1.0 (commit 2aa84e2, `runs/release_1_0.rst`) is superseded. The hand-off views are listed in "einbeck-brs integration notes".
+Release 1.2 is **signed off**, and release 1.1, its base, still builds and signs off unchanged. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit bca1b73 with an empty build folder (run 14) rebuilt release 1.1, checked its final DEF and netlist against run 12's checksums, made the metal-only change of release 1.2 on it and signed off both: SIGNOFF PASS for `einbeck_brs` (29 checks passed, `rebuilt` among them) and for `einbeck_brs_eco` (31 passed, `equiv`, `rtl`, `frozen`, `faults` and `rebuilt` among them), and our own checks passed on both netlists and both sets of views. `signoff run ... --release` on run 14's build folder then gave SIGNOFF PASS for both configurations (RELEASE_RESULTS). `signoff/pending` is empty.
+
+Release 1.2 (`runs/release_1_2.rst`) gives the release engines 12 credits instead of 8, for a replication stage that holds 12 messages per engine, and reads a metal revision of 1 in STATUS[15:12]. It is not a drop-in replacement for release 1.1: a top whose replication stage holds 8 messages per engine must keep release 1.1 ("einbeck-brs integration notes", section Release 1.2). It was made from 25 of release 1.1's spare cells and new wire on M1 to M4. Nothing below M1 and nothing from V4 up changes, no cell is added, removed, moved or resized, and only the 62 nets of the change list are routed again. Its hand-off views stand in `handoff/release_1_2`; the LEF, pin list and port constraints equal release 1.1's.
+
+| release 1.2 | specification | measured | from |
+|---|---|---|---|
+| release credits per engine | 12 after a core reset, flag above 12 | 12; the stepping run at the nine-cycle return keeps 4.000 messages per cycle, one cycle later drops engine 1 to 0.923, the thirteenth credit sets the flag | patched bench, `test=stepping`, `test=backpressure` |
+| STATUS[15:12] | 1 | 1 in every status read of every run | patched bench |
+| equivalence | the changed layout equals the changed RTL | `equiv` 9,274 registers, 238 outputs; `rtl` proved | run 14 |
+| metal only | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; `frozen` 17 of 17; 62 nets rerouted against a goal of 62 | run 14 |
+| masks | nothing below M1, M8 and M9 unchanged | M1, V1, M2, V2, M3, V3 and M4 change; the 16 layers below M1 and V4 to M9 do not | run 14, `make eco-masks` |
+| spare cells taken | from the cluster nearest the logic | 25 (spine3 9, east0 6, east1 9, bank4 1) | `eco/change_list.tcl` |
+| setup WNS, func, SS / TT / FF | at least 0 | +1.07 / +192.2 / +270.7 ps | run 14 |
+| hold WNS, func, SS / TT / FF | at least 0 | +7.9 / +9.9 / +0.4 ps | run 14 |
+| static IR drop, DRC, LVS | at most 3%; clean | 2.20% / 2.05%; clean; 0 opens of 44,573 nets | run 14 |
+
+Release 1.1 (`runs/release_1_1.rst`) was signed off with `--release` on run 12 at commit 27da6e8. It gives the top an early and a late Liberty view per corner, a cell beside every port with outputs held to 40 ps, a buffer at each clock pin, clock leaf buffers among their registers, and the 352 spare cells that release 1.2 draws on. The table below is release 1.1's, from run 12; run 14 repeated its database byte for byte. Release 1.0 (commit 2aa84e2, `runs/release_1_0.rst`) is superseded. The hand-off views are listed in "einbeck-brs integration notes".
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -57,6 +73,11 @@ The outline did not move. The new netlist fills 56.05% of the frozen core, and 5
 - The first register access after either reset, and the one-cycle grant delay of a bank turn under lane traffic, are not timed exactly by the bench.
 - Shift-mode timing at the ports rests on sign-off's shift-mode timing of the flat block; the views are checked in the functional mode only (integration notes).
 - The hand-off views have been read by OpenSTA only.
+- Release 1.2's routing stage needs rounds because the detailed router keeps the LEF's corner spacing between routed wires but not from special wiring, which holds every untouched net. Our own corner check between the new and the held metal stands in for the router's; it is conservative (run 13 flagged 60 corners in its first round where sign-off had found 18 on an earlier route) and was not shown failing on a broken layout by a make target of its own, only by the rounds it forced.
+- In release 1.2, the clock-to-output arcs of `rel_msg[103]` and `rel_msg[12]` are up to 27.8 and 20.9 ps later at SS than in release 1.1, from the new wires that run beside their nets, and hold at SS moved from 10.3 to 7.9 ps on a path from `scan_in[1]` that the change does not touch, for a cause not traced.
+- A thirteenth credit that arrives in the same cycle as a message, with the counter at 12, must not set the flag. Dropping `~sending` from the overflow condition is not caught by the patched bench, nor by release 1.1's for the ninth credit, because the bench decides the expected flag when it drives the pulse.
+- The patched bench checks the revision at the start of every run, so on release 1.1's RTL every run fails there first and the credit checks are not reached; the credits fault shows those checks on their own.
+- `eco/finish.tcl` counts the spares' tie cells with the taken spares in its report of paths through the new logic (57 cells named, 25 taken); the tie cells have no paths and add nothing to the figures.
 
 ## Test
 
@@ -64,21 +85,22 @@ The outline did not move. The new netlist fills 56.05% of the frozen core, and 5
 make ci
 ```
 
-`.ci/run` installs what is missing and runs its five steps one by one, closing with a count of them. They are:
+`.ci/run` installs what is missing and calls `make ci`, which runs its six steps one by one and closes with a count of them. They are:
 
 - `signoff run signoff/einbeck_brs.toml --only lock,design,bench,coverage,mutants`: the limits, the design description, every bench run on the RTL, line and branch coverage, and the mutants;
 - the bench at six banks with short runs (`make ci-banks`);
 - the flow through global placement (`make flow-ci`), whose last script fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed database, for the constraints and taps in both modes;
-- `scripts/check_floorplan.tcl`, our own check of the placed design against the floorplan and scan targets (utilization, keep-outs, pin sides and lane order, macro orientation, nine chains, the spare cells, routing layers).
+- `scripts/check_floorplan.tcl`, our own check of the placed design against the floorplan and scan targets (utilization, keep-outs, pin sides and lane order, macro orientation, nine chains, the spare cells, routing layers);
+- `make ci-eco`: release 1.2's RTL and bench patched into a copy (`make eco-sources`), then `signoff run signoff/einbeck_brs_eco.toml --only lock,design,bench,coverage,mutants`.
 
-`make model` runs the two Murphi models (outside CI, about three minutes). `make signoff` rebuilds the design to GDS, builds the hand-off views, runs the whole sign-off, then our own checks on the final netlist and on the views (67 minutes at 12 threads on this machine in run 12, 47 of them in the flow; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make handoff` builds and checks the hand-off views alone. `make pictures` and `make congestion-map` draw the layout, the clock tree and the final netlist's global-route congestion, and `make clock-leaves`, `make worst-paths` and `make hold-compare` write the tables of the run records.
+`make model` runs the two Murphi models (outside CI, about three minutes). `make signoff` rebuilds release 1.1 to GDS, builds its hand-off views, runs its whole sign-off and our own checks on its netlist and views, then checks the base against run 12's checksums (`make eco-base-check`), makes release 1.2 on it (`make eco`: the change list, the routing rounds, extraction, GDS), compares the masks (`make eco-masks`), builds release 1.2's views and signs it off with the same own checks (RUN14_TIME; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make eco-pictures` draws the two zones of the change. `make handoff` builds and checks the hand-off views alone. `make pictures` and `make congestion-map` draw the layout, the clock tree and the final netlist's global-route congestion, and `make clock-leaves`, `make worst-paths` and `make hold-compare` write the tables of the run records.
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. `make signoff` also needs, on the path: GNU make, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog (`iverilog`, `vvp`), KLayout with its Python module (`$PYTHON_EXE`), Python 3, `xvfb-run` (Debian's `xvfb`, for the layout pictures that the flow saves, which stop without a display), and `gzip`, `sha256sum` and `awk` from the base system, with the ASAP7 platform where it lies under `$FLOW_HOME/platforms/asap7`. `.ci/run` installs `make`, `python3` and `xvfb` when they are missing. The Murphi models need Debian's `rumur`.
+The project needs the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. `make signoff` also needs, on the path: GNU make, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog (`iverilog`, `vvp`), KLayout with its Python module (`$PYTHON_EXE`), Python 3, `xvfb-run` (Debian's `xvfb`, for the layout pictures that the flow saves, which stop without a display), GNU `patch` (release 1.2's patched copy), and `gzip`, `sha256sum` and `awk` from the base system, with the ASAP7 platform where it lies under `$FLOW_HOME/platforms/asap7`. `.ci/run` installs `make`, `python3`, `xvfb` and `patch` when they are missing. The Murphi models need Debian's `rumur`.
 
-Our own checks cover what `signoff` does not: the scan shift simulation through every chain (`make scan-sim`) and the four-state simulation of the control outputs after reset (`make four-state-sim`), both on the final netlist and each shown failing on a broken netlist (`make scan-sim-broken`, `make four-state-sim-broken`); the SLVT share, the core_clk skew budget and the distance of the port cells to their pins, with clock insertion at the registers, the SRAM clock pins and the port registers and the placed cells by class (`make design-targets`, shown failing on a broken copy by `make design-targets-broken`); the hand-off views against the database, the flat block's timing and each other (`make handoff`, shown failing on six broken copies by `make handoff-check-broken`); and the floorplan check above, which also holds the spare cells (`make check-floorplan-broken` shows it failing on a turned SRAM and on an unclocked spare flip-flop). The design is one flat level, so no flat timing across levels is needed.
+Our own checks cover what `signoff` does not (for release 1.2, `make eco-checks` and `make eco-handoff-check` run them on its netlist and views, and `make eco-base-check-broken` and `make eco-masks-broken` show the base check and the mask comparison failing on a changed netlist and a changed GDS): the scan shift simulation through every chain (`make scan-sim`) and the four-state simulation of the control outputs after reset (`make four-state-sim`), both on the final netlist and each shown failing on a broken netlist (`make scan-sim-broken`, `make four-state-sim-broken`); the SLVT share, the core_clk skew budget and the distance of the port cells to their pins, with clock insertion at the registers, the SRAM clock pins and the port registers and the placed cells by class (`make design-targets`, shown failing on a broken copy by `make design-targets-broken`); the hand-off views against the database, the flat block's timing and each other (`make handoff`, shown failing on six broken copies by `make handoff-check-broken`); and the floorplan check above, which also holds the spare cells (`make check-floorplan-broken` shows it failing on a turned SRAM and on an unclocked spare flip-flop). The design is one flat level, so no flat timing across levels is needed.
 
 ## Layout
 
@@ -91,7 +113,9 @@ Our own checks cover what `signoff` does not: the scan shift simulation through 
 | `flow/` | one Tcl script per stage, driven by `flow/flow.mk`, and the hand-off views |
 | `scripts/` | our own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `handoff/` | the committed hand-off views (LEF, early and late Liberty at SS, TT and FF, integration SDC, pin order), generated by `make handoff` |
+| `handoff/` | the committed hand-off views (LEF, early and late Liberty at SS, TT and FF, integration SDC, pin order), generated by `make handoff`; release 1.2's in `handoff/release_1_2`, by `make eco-handoff-record` |
+| `eco/` | release 1.2: the RTL and bench patches, their fault patches, run 12's checksums, the change list and the ECO stage's scripts |
+| `designs/` | the design description of release 1.2, naming the patched copy |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bench cases written from the models' counterexamples |
