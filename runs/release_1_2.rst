@@ -212,7 +212,7 @@ one removed on M2 and on Active: it names exactly those three layers and fails.
 Timing, power and checks
 ========================
 
-Sign-off's figures, release 1.1 (run 12) against release 1.2 (run 13):
+Sign-off's figures, release 1.1 (run 12) against release 1.2 (run 13; run 14 gave the same):
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,28 @@ the view check passing on release 1.2.
 Release run
 ===========
 
-RELEASE_RUN_TEXT
+Run 14 is the release run: ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on
+a fresh clone of commit bca1b73 with an empty build folder. It took 119 minutes
+(7,163 s): release 1.1's flow 57 minutes (routing 44), its views and sign-off,
+then release 1.2's stage 16 minutes (five routing rounds, 13 minutes), its views
+and sign-off. Release 1.1's final DEF and netlist matched run 12's checksums::
+
+    PASS final.def: d2aef4656feae6bcd92ff1a088ee0f5b0b04638947c8216d3afd2b647544e28d
+    PASS final.v: a4339117c48f3963ce37808410392b030f8e4d07069ea1d42841c4ea6b1fa9d3
+
+The routing rounds found 60, 13, 2, 2 and 0 corners, as in run 13, and release
+1.2's final DEF, netlist and every hand-off view equal run 13's byte for byte.
+Sign-off gave::
+
+    SIGNOFF PASS einbeck_brs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS einbeck_brs_eco: 31 passed; not applicable: antenna, levels, record
+
+and the masks, the scan shift, the four-state simulation, the design targets and
+the view check passed for both releases. With ``runs/signoff.csv`` from this
+run committed (b151325), ``--release`` on the same folder gave::
+
+    SIGNOFF PASS einbeck_brs: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS einbeck_brs_eco: 32 passed; not applicable: antenna, levels
 
 Not run
 =======

@@ -8,7 +8,7 @@ The picture is the layout of run 12, cells in grey, spare cells in yellow and po
 
 ## Status
 
-Release 1.2 is **signed off**, and release 1.1, its base, still builds and signs off unchanged. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit bca1b73 with an empty build folder (run 14) rebuilt release 1.1, checked its final DEF and netlist against run 12's checksums, made the metal-only change of release 1.2 on it and signed off both: SIGNOFF PASS for `einbeck_brs` (29 checks passed, `rebuilt` among them) and for `einbeck_brs_eco` (31 passed, `equiv`, `rtl`, `frozen`, `faults` and `rebuilt` among them), and our own checks passed on both netlists and both sets of views. `signoff run ... --release` on run 14's build folder then gave SIGNOFF PASS for both configurations (RELEASE_RESULTS). `signoff/pending` is empty.
+Release 1.2 is **signed off**, and release 1.1, its base, still builds and signs off unchanged. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit bca1b73 with an empty build folder (run 14) rebuilt release 1.1, checked its final DEF and netlist against run 12's checksums, made the metal-only change of release 1.2 on it and signed off both: SIGNOFF PASS for `einbeck_brs` (29 checks passed, `rebuilt` among them) and for `einbeck_brs_eco` (31 passed, `equiv`, `rtl`, `frozen`, `faults` and `rebuilt` among them), and our own checks passed on both netlists and both sets of views. `signoff run signoff/NAME.toml --release` on run 14's build folder at commit b151325 then gave SIGNOFF PASS for both: `einbeck_brs` 30 checks passed and `einbeck_brs_eco` 32 passed, `rebuilt` (9 of 9) and `record` (25 of 25) among them for each, and `faults` (2 of 2) for release 1.2. `signoff/pending` is empty.
 
 Release 1.2 (`runs/release_1_2.rst`) gives the release engines 12 credits instead of 8, for a replication stage that holds 12 messages per engine, and reads a metal revision of 1 in STATUS[15:12]. It is not a drop-in replacement for release 1.1: a top whose replication stage holds 8 messages per engine must keep release 1.1 ("einbeck-brs integration notes", section Release 1.2). It was made from 25 of release 1.1's spare cells and new wire on M1 to M4. Nothing below M1 and nothing from V4 up changes, no cell is added, removed, moved or resized, and only the 62 nets of the change list are routed again. Its hand-off views stand in `handoff/release_1_2`; the LEF, pin list and port constraints equal release 1.1's.
 
@@ -94,7 +94,7 @@ make ci
 - `scripts/check_floorplan.tcl`, our own check of the placed design against the floorplan and scan targets (utilization, keep-outs, pin sides and lane order, macro orientation, nine chains, the spare cells, routing layers);
 - `make ci-eco`: release 1.2's RTL and bench patched into a copy (`make eco-sources`), then `signoff run signoff/einbeck_brs_eco.toml --only lock,design,bench,coverage,mutants`.
 
-`make model` runs the two Murphi models (outside CI, about three minutes). `make signoff` rebuilds release 1.1 to GDS, builds its hand-off views, runs its whole sign-off and our own checks on its netlist and views, then checks the base against run 12's checksums (`make eco-base-check`), makes release 1.2 on it (`make eco`: the change list, the routing rounds, extraction, GDS), compares the masks (`make eco-masks`), builds release 1.2's views and signs it off with the same own checks (RUN14_TIME; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make eco-pictures` draws the two zones of the change. `make handoff` builds and checks the hand-off views alone. `make pictures` and `make congestion-map` draw the layout, the clock tree and the final netlist's global-route congestion, and `make clock-leaves`, `make worst-paths` and `make hold-compare` write the tables of the run records.
+`make model` runs the two Murphi models (outside CI, about three minutes). `make signoff` rebuilds release 1.1 to GDS, builds its hand-off views, runs its whole sign-off and our own checks on its netlist and views, then checks the base against run 12's checksums (`make eco-base-check`), makes release 1.2 on it (`make eco`: the change list, the routing rounds, extraction, GDS), compares the masks (`make eco-masks`), builds release 1.2's views and signs it off with the same own checks (119 minutes at 12 threads in run 14: 57 in release 1.1's flow, 16 in release 1.2's stage; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make eco-pictures` draws the two zones of the change. `make handoff` builds and checks the hand-off views alone. `make pictures` and `make congestion-map` draw the layout, the clock tree and the final netlist's global-route congestion, and `make clock-leaves`, `make worst-paths` and `make hold-compare` write the tables of the run records.
 
 ## Tools
 
