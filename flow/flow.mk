@@ -4,7 +4,6 @@
 # hash of its scripts, its constraints and the stage before it in FLOW_BUILD/STAGE.hash, which
 # is rewritten only when the hash differs, and the stage before it is an order-only prerequisite.
 
-FLOW_BUILD ?= build/flow
 THREADS ?= 8
 # The flow runs at a pinned count of its own, since its results repeat exactly only at a fixed count
 FLOW_THREADS ?= 12
@@ -26,10 +25,10 @@ FLOW_KIT_LIBS := $(foreach lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_
                  $(addprefix $(FLOW_PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib)
 HASH_lib := $(shell echo $(FLOW_KIT_LIBS) | sha256sum | cut -c1-32)
 HASH_synth := $(call flow_hash,$(HASH_lib),flow/synth.tcl $(RTL_FILES))
-HASH_floorplan := $(call flow_hash,$(HASH_synth),flow/floorplan.tcl flow/libraries.tcl)
+HASH_floorplan := $(call flow_hash,$(HASH_synth),$(LAYOUT_FLOORPLAN) $(LAYOUT_OUTLINE) flow/libraries.tcl)
 HASH_pdn := $(call flow_hash,$(HASH_floorplan),flow/pdn.tcl)
 HASH_scan := $(call flow_hash,$(HASH_pdn),flow/scan.tcl)
-HASH_global_place := $(call flow_hash,$(HASH_scan),flow/global_place.tcl flow/port_cells.tcl flow/libraries.tcl $(FLOW_CONSTRAINTS))
+HASH_global_place := $(call flow_hash,$(HASH_scan),$(LAYOUT_GLOBAL_PLACE) $(LAYOUT_OUTLINE) flow/port_cells.tcl flow/libraries.tcl $(FLOW_CONSTRAINTS))
 HASH_place := $(call flow_hash,$(HASH_global_place),flow/place.tcl flow/layout_image.tcl)
 
 .PHONY: synth floorplan pdn scan global-place place flow-ci check-floorplan check-floorplan-broken FORCE
@@ -69,7 +68,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash | $(FLOW_LIB)/done
 	$(call flow_stage,synth,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash | $(FLOW_BUILD)/synth.v
-	$(call flow_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call flow_stage,floorplan,$(OPENROAD) $(LAYOUT_FLOORPLAN))
 
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash | $(FLOW_BUILD)/floorplan.odb
 	$(call flow_stage,pdn,$(OPENROAD) flow/pdn.tcl)
@@ -78,7 +77,7 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.hash | $(FLOW_BUILD)/pdn.odb
 	$(call flow_stage,scan,$(OPENROAD) flow/scan.tcl)
 
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.hash | $(FLOW_BUILD)/scan.odb
-	$(call flow_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call flow_stage,global_place,$(OPENROAD) $(LAYOUT_GLOBAL_PLACE))
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash | $(FLOW_BUILD)/global_place.odb
 	$(call flow_stage,place,$(OPENROAD) flow/place.tcl)
@@ -87,16 +86,16 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash | $(FLOW_BUILD)/global_place.o
 # Our own check of the floorplan and scan targets, on the design placed in CI
 CHECK_DB ?= $(FLOW_BUILD)/global_place.odb
 check-floorplan: $(CHECK_DB)
-	CHECK_DB=$(CHECK_DB) $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
+	CHECK_DB=$(CHECK_DB) $(FLOW_ENV) $(OPENROAD) $(LAYOUT_CHECK_FLOORPLAN) \
 	  > $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
 
-# The same check on two broken copies, which it must reject: one SRAM turned the wrong way,
-# and one spare flip-flop cut from its clock
+# The same check on broken copies, which it must reject: one SRAM turned the wrong way, one
+# spare flip-flop cut from its clock, and in the compact layout one south pin under an M7 strap
 check-floorplan-broken: $(CHECK_DB)
-	@status=0; for case in FLOORPLAN:orientation SPARES:spare_cells; do \
+	@status=0; for case in FLOORPLAN:orientation SPARES:spare_cells $(if $(filter compact,$(LAYOUT)),PINS:south_pins); do \
 	  variable=$${case%%:*}; expected=$${case#*:}; report=$(FLOW_BUILD)/reports/check_floorplan_broken_$$expected.txt; \
-	  env CHECK_DB=$(CHECK_DB) BREAK_$$variable=1 $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $$report 2>&1; result=$$?; \
+	  env CHECK_DB=$(CHECK_DB) BREAK_$$variable=1 $(FLOW_ENV) $(OPENROAD) $(LAYOUT_CHECK_FLOORPLAN) > $$report 2>&1; result=$$?; \
 	  grep -E '^(BROKEN|FAIL|check_floorplan|Error)' $$report; \
 	  if [ $$result -eq 0 ] || ! grep -q "^FAIL $$expected" $$report; then \
 	    echo "check_floorplan passed a broken copy ($$expected)"; status=1; \

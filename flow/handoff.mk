@@ -1,7 +1,6 @@
 # Hand-off views of the signed-off block, from the flow's final database and parasitics in
 # FLOW_BUILD, with our own check of them. Included after flow/flow.mk.
 
-HANDOFF_BUILD ?= build/handoff
 # The flow's extraction uses sign-off's rules and via resistances, and on run 6 its SPEF
 # equalled sign-off's at every corner but for the date line, so the views need no sign-off
 # run before them and make signoff can build them ahead of the checks that hold them
@@ -129,5 +128,5 @@ handoff-check-broken: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
 
 # The small views, committed and held to the rebuild by sign-off
 handoff-record: $(HANDOFF_SMALL)
-	mkdir -p handoff
-	cp $(HANDOFF_SMALL) handoff/
+	mkdir -p $(LAYOUT_HANDOFF)
+	cp $(HANDOFF_SMALL) $(LAYOUT_HANDOFF)/

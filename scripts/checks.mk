@@ -1,8 +1,7 @@
 # Our own gate-level checks: scan shift through every chain, and four-state reset
 
-NETLIST ?= build/flow/final.v
+NETLIST ?= $(FLOW_BUILD)/final.v
 CHAIN_REPORT ?= $(dir $(NETLIST))reports/scan_chains.txt
-CHECK_DIR ?= build/checks
 
 .PHONY: scan-sim scan-sim-broken four-state-sim four-state-sim-broken
 
@@ -40,15 +39,15 @@ four-state-sim-broken:
 	  --cut-reset core_rst_n,four_state_broken,'^FAIL.arr_ready')
 
 # Targets that signoff does not measure: SLVT share, utilization, clock insertion and skew
-TARGETS_DB ?= build/flow/final.odb
-TARGETS_SPEF ?= build/flow/final.spef
-TARGETS_ENV := TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) LIB_DIR=build/flow/lib
+TARGETS_DB ?= $(FLOW_BUILD)/final.odb
+TARGETS_SPEF ?= $(FLOW_BUILD)/final.spef
+TARGETS_ENV := TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) LIB_DIR=$(FLOW_LIB)
 
 .PHONY: design-targets design-targets-broken
 
 design-targets:
 	@mkdir -p $(CHECK_DIR)
-	@$(TARGETS_ENV) TARGETS_REPORT=$(CHECK_DIR)/design_targets.txt openroad -no_init -exit scripts/design_targets.tcl \
+	@$(TARGETS_ENV) TARGETS_REPORT=$(CHECK_DIR)/design_targets.txt openroad -no_init -exit $(LAYOUT_DESIGN_TARGETS) \
 	  > $(CHECK_DIR)/design_targets.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|design_targets|Error)' $(CHECK_DIR)/design_targets.log; exit $$status
 
@@ -58,7 +57,7 @@ design-targets:
 design-targets-broken:
 	@mkdir -p $(CHECK_DIR)
 	@$(TARGETS_ENV) TARGETS_BREAK=1 TARGETS_REPORT=$(CHECK_DIR)/design_targets_broken.txt openroad -no_init -exit \
-	  scripts/design_targets.tcl > $(CHECK_DIR)/design_targets_broken.log 2>&1; status=$$?; \
+	  $(LAYOUT_DESIGN_TARGETS) > $(CHECK_DIR)/design_targets_broken.log 2>&1; status=$$?; \
 	  grep -E '^(BROKEN|PASS|FAIL|design_targets)' $(CHECK_DIR)/design_targets_broken.log; \
 	  if [ $$status -eq 0 ] || ! grep -q '^FAIL slvt_share' $(CHECK_DIR)/design_targets_broken.log \
 	    || ! grep -q '^FAIL core_clk_skew' $(CHECK_DIR)/design_targets_broken.log \
@@ -105,3 +104,16 @@ worst-paths:
 	    > $(CHECK_DIR)/worst_paths_$$corner.log 2>&1 || { tail -20 $(CHECK_DIR)/worst_paths_$$corner.log; exit 1; }; \
 	  cat $(CHECK_DIR)/worst_paths_$$corner.txt; \
 	done
+
+# Cell area by floorplan region and global-route demand across the spine, from a routed
+# database, for the outline's derivation (runs/release_2_0_derivation.txt is this on release
+# 1.1's layout)
+DERIVATION_DB ?= $(FLOW_BUILD)/final.odb
+DERIVATION_DIR ?= $(CHECK_DIR)/derivation
+.PHONY: outline-derivation
+outline-derivation:
+	@mkdir -p $(DERIVATION_DIR)
+	@DERIVATION_DB=$(DERIVATION_DB) DERIVATION_OUT=$(DERIVATION_DIR)/outline_derivation.txt DERIVATION_WORK=$(DERIVATION_DIR) \
+	  openroad -no_init -exit -threads 4 scripts/outline_derivation.tcl > $(DERIVATION_DIR)/run.log 2>&1 \
+	  || { tail -20 $(DERIVATION_DIR)/run.log; exit 1; }
+	@cat $(DERIVATION_DIR)/outline_derivation.txt
