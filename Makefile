@@ -44,33 +44,43 @@ ci-compact:
 power-sources: $(FLOW_BUILD)/pdn.odb
 	SOURCES_DB=$(FLOW_BUILD)/pdn.odb SOURCES_TOML=$(LAYOUT_POWER_SOURCES) openroad -no_init -exit scripts/power_sources.tcl
 
-# Whole sign-off of the three releases. Release 1.1: the design rebuilt to GDS, the hand-off
-# views that sign-off holds to the committed ones, every signoff check, then our own checks
-# and the check of the views. Release 1.2: the base checked against release 1.1's checksums,
-# the metal change on it, its masks against release 1.1's, its views, its sign-off and the
-# same own checks. Release 2.0: the compact layout to GDS, built beside release 1.1's flow,
-# then its views, its sign-off and the own checks with its floorplan check. Each step runs
-# even when one before it fails, and the target fails if any did. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv from the run.
+# Whole sign-off of the three releases, each in a chain of its own, the chains side by side.
+# Release 1.1: the design rebuilt to GDS, the hand-off views that sign-off holds to the
+# committed ones, every signoff check, then our own checks and the check of the views.
+# Release 1.2: the base checked against release 1.1's checksums, the metal change on it, its
+# masks against release 1.1's, its views, its sign-off and the same own checks. Release 2.0:
+# the compact layout to GDS, its views, its sign-off and the own checks with its floorplan
+# check. Each step runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, so the sign-off runs take turns.
 SIGNOFF_ARGS ?=
 COMPACT_CONFIG := signoff/einbeck_brs_compact.toml
-.PHONY: layouts compact-gds
-layouts: gds compact-gds
-compact-gds:
-	$(MAKE) --no-print-directory LAYOUT=compact gds
+SIGNOFF_LOCK := build/signoff.lock
+signoff_run = flock $(SIGNOFF_LOCK) signoff run $(1) -j $(THREADS) $(SIGNOFF_ARGS)
 
+.PHONY: signoff-release-1-1 signoff-release-1-2 signoff-release-2-0
 signoff:
+	$(MAKE) -k -j 3 signoff-release-1-1 signoff-release-1-2 signoff-release-2-0
+
+signoff-release-1-1: gds
 	status=0; \
-	$(MAKE) -j 2 layouts || status=1; \
 	$(MAKE) handoff-views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call signoff_run,$(SIGNOFF_CONFIG)) || status=1; \
 	$(MAKE) -k scan-sim four-state-sim design-targets handoff-check NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	exit $$status
+
+signoff-release-1-2: gds
+	status=0; \
 	$(MAKE) eco-base-check eco-sources eco-synth eco-gds || status=1; \
 	$(MAKE) eco-masks || status=1; \
 	$(MAKE) eco-handoff-views || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call signoff_run,$(ECO_CONFIG)) || status=1; \
 	$(MAKE) -k eco-checks eco-handoff-check || status=1; \
+	exit $$status
+
+signoff-release-2-0:
+	status=0; \
+	$(MAKE) LAYOUT=compact gds || status=1; \
 	$(MAKE) LAYOUT=compact handoff-views || status=1; \
-	signoff run $(COMPACT_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call signoff_run,$(COMPACT_CONFIG)) || status=1; \
 	$(MAKE) -k LAYOUT=compact scan-sim four-state-sim design-targets handoff-check check-floorplan || status=1; \
 	exit $$status

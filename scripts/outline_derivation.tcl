@@ -166,8 +166,27 @@ proc class_of {inst} {
     return ""
 }
 
+# RTL unit of a logic cell by its top-level instance path. Queues and engines are summed.
+proc rtl_unit_of {name} {
+    if {[regexp {^_[0-9]+_$} $name]} {
+        return unassigned
+    }
+    if {[regexp {^g_(lane|bank)\\?\[([0-9]+)\\?\]\.} $name -> kind index]} {
+        return "$kind $index"
+    }
+    if {[regexp {^g_(queue|engine)\\?\[[0-9]+\\?\]\.} $name -> kind]} {
+        return ${kind}s
+    }
+    if {[regexp {^u_([A-Za-z0-9_]+)\.} $name -> unit_name]} {
+        return $unit_name
+    }
+    return other
+}
+
 # Placed cells by region and class, each where its centre lies
 array set cell_area {}
+set rtl_named 0
+set rtl_registers 0
 array set cell_count {}
 array set unknown {}
 foreach inst [$block getInsts] {
@@ -190,6 +209,16 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * double([$master getHeight])}]
     set cell_area($key) [expr {[info exists cell_area($key)] ? $cell_area($key) + $area : $area}]
     incr cell_count($key)
+    if {$class eq "logic"} {
+        set rtl_unit [rtl_unit_of [$inst getName]]
+        set key $rtl_unit,$region
+        set rtl_area($key) [expr {[info exists rtl_area($key)] ? $rtl_area($key) + $area : $area}]
+        incr rtl_cells($rtl_unit)
+        if {$rtl_unit ne "unassigned"} {
+            incr rtl_named
+            incr rtl_registers [$master isSequential]
+        }
+    }
 }
 
 # Routed wires on the horizontal layers inside the spine, kept for the cross-check at the
@@ -551,6 +580,66 @@ puts $table "rebuffer*, split*, max_length*, gate_clone*, port port_buffer_*, sp
 puts $table "PHY_EDGE_* (TAPCELL). Fillers are counted apart and left out of the density."
 foreach prefix [lsort [array names unknown]] {
     puts $table [format "Unclassified: %s* %d cells, %.1f um2" $prefix $unknown($prefix) [expr {$unknown_area($prefix) / $units / $units}]]
+}
+
+# Logic by RTL unit
+foreach rtl_unit {other unassigned} {
+    if {![info exists rtl_cells($rtl_unit)]} {
+        set rtl_cells($rtl_unit) 0
+    }
+}
+set rtl_units [concat [lsort -dictionary [array names rtl_cells "lane *"]] \
+    [lsort -dictionary [array names rtl_cells "bank *"]]]
+foreach rtl_unit {queues engines} {
+    if {[info exists rtl_cells($rtl_unit)]} {
+        lappend rtl_units $rtl_unit
+    }
+}
+foreach rtl_unit [lsort [array names rtl_cells]] {
+    if {$rtl_unit ni $rtl_units && $rtl_unit ni {other unassigned}} {
+        lappend rtl_units $rtl_unit
+    }
+}
+lappend rtl_units other unassigned
+set rtl_cells(total) 0
+foreach rtl_unit $rtl_units {
+    incr rtl_cells(total) $rtl_cells($rtl_unit)
+    foreach region $regions {
+        if {[info exists rtl_area($rtl_unit,$region)]} {
+            set rtl_area(total,$region) [expr {([info exists rtl_area(total,$region)] ? $rtl_area(total,$region) : 0.0) + $rtl_area($rtl_unit,$region)}]
+        }
+    }
+}
+puts $table ""
+puts $table "Logic by RTL unit, from each cell's top-level instance path (g_lane\[N\], g_bank\[N\], g_queue\[N\],"
+puts $table "g_engine\[N\], u_*), with the share of the unit's area in each region. Queues and engines are summed."
+puts $table "Own is a bank unit's share in its own bank region. Cells named by a synthesis number (_N_) carry"
+puts $table "no unit path in the flat netlist and are counted as unassigned. Other is logic on any other path."
+puts $table [format "Of the %d cells on a unit path, %d are flops or clock gates, so the unit lines place the units'" \
+    $rtl_named $rtl_registers]
+puts $table "registers and their combinational logic is counted as unassigned."
+puts $table ""
+puts $table [format "%-14s %6s %8s %6s %6s %6s %6s %6s" unit cells area west banks spine east own]
+foreach rtl_unit [concat $rtl_units total] {
+    array set share {west 0.0 banks 0.0 spine 0.0 east 0.0}
+    foreach region $regions {
+        set group [expr {[string match "bank *" $region] ? "banks" : $region}]
+        if {[info exists rtl_area($rtl_unit,$region)]} {
+            set share($group) [expr {$share($group) + $rtl_area($rtl_unit,$region)}]
+        }
+    }
+    set area [expr {$share(west) + $share(banks) + $share(spine) + $share(east)}]
+    set line [format "%-14s %6d %8.1f" $rtl_unit $rtl_cells($rtl_unit) [expr {$area / $units / $units}]]
+    foreach group {west banks spine east} {
+        append line [expr {$area > 0 ? [format " %5.1f%%" [expr {100 * $share($group) / $area}]] : [format " %6s" -]}]
+    }
+    if {[string match "bank *" $rtl_unit] && $area > 0} {
+        set own [expr {[info exists rtl_area($rtl_unit,$rtl_unit)] ? $rtl_area($rtl_unit,$rtl_unit) : 0.0}]
+        append line [format " %5.1f%%" [expr {100 * $own / $area}]]
+    } else {
+        append line [format " %6s" -]
+    }
+    puts $table $line
 }
 
 # Spine demand
