@@ -517,7 +517,7 @@ constraints equal release 1.1's. In its Liberty views the clock-to-output arcs
 of ``rel_msg[103]`` and ``rel_msg[12]`` are up to 27.8 and 20.9 ps later at SS
 (late view), because new wires of the change run beside their nets in the
 engines. The other ``rel_msg`` arcs move by at most 4.2 ps, and every other
-table by less than 0.5 ps (run 14). A top that uses release 1.2 must read its
+table by less than 0.7 ps (run 14). A top that uses release 1.2 must read its
 own Liberty views.
 
 AHB-Lite

@@ -275,7 +275,10 @@ The LEF abstract, the pin list and the port constraints are equal to release
 1.1's, byte for byte. The DEF writer puts the supply pins first, so the splice
 restores the database's pin order, without which the LEF listed VDD and VSS at
 its head. The Liberty views differ in about 1,630 lines each. 1,226 of their
-1,256 timing tables move by less than 0.5 ps, and the leakage by 0.001%. The
+1,256 timing tables move by less than 0.7 ps, and the leakage by 0.001%. The
+largest of those, 0.50 to 0.64 ps, are setup constraints of ``rel_credit[0]``
+to ``rel_credit[2]`` and ``scan_in[3]``, which a first reading of the views put
+under 0.5 ps; ``scripts/compare_views.py`` found them later. The
 rest are clock-to-output arcs of ``rel_msg``, whose nets run beside the new wires
 in the engines: ``rel_msg[103]`` is up to 27.8 ps later at SS (late view) and
 ``rel_msg[12]`` 20.9 ps, the others at most 4.2 ps. ``make eco-handoff-check``
