@@ -50,7 +50,9 @@ power-sources: $(FLOW_BUILD)/pdn.odb
 # Release 1.2: the base checked against release 1.1's checksums, the metal change on it, its
 # masks against release 1.1's, its views, its sign-off and the same own checks. Release 2.0:
 # the compact layout to GDS, its views, its sign-off and the own checks with its floorplan
-# check. Each step runs even when one before it fails, and the target fails if any did.
+# check. The compact flow starts once release 1.1's GDS is built, since the two detailed routes
+# together would need more memory than the machine has (25.6 and 21.5 GB at their peaks). Each
+# step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, so the sign-off runs take turns.
 SIGNOFF_ARGS ?=
 COMPACT_CONFIG := signoff/einbeck_brs_compact.toml
@@ -77,7 +79,7 @@ signoff-release-1-2: gds
 	$(MAKE) -k eco-checks eco-handoff-check || status=1; \
 	exit $$status
 
-signoff-release-2-0:
+signoff-release-2-0: gds
 	status=0; \
 	$(MAKE) LAYOUT=compact gds || status=1; \
 	$(MAKE) LAYOUT=compact handoff-views || status=1; \

@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 
 HASH_cts := $(call flow_hash,$(HASH_place),flow/cts.tcl flow/clock_balance.tcl flow/port_cells.tcl)
 HASH_route := $(call flow_hash,$(HASH_cts),flow/route.tcl flow/route_layers.tcl)
-HASH_eco := $(call flow_hash,$(HASH_route),flow/eco.tcl flow/eco_apply.tcl)
+HASH_eco := $(call flow_hash,$(HASH_route),$(LAYOUT_ECO) flow/eco_apply.tcl)
 HASH_finish := $(call flow_hash,$(HASH_eco),flow/finish.tcl)
 HASH_gds := $(call flow_hash,$(HASH_finish),flow/gds.py)
 
@@ -25,7 +25,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash | $(FLOW_BUILD)/cts.odb
 
 # The last setup misses, mended on the routed database by threshold swaps
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash | $(FLOW_BUILD)/route.odb
-	$(call flow_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call flow_stage,eco,$(OPENROAD) $(LAYOUT_ECO))
 	$(call flow_stage,eco_apply,$(OPENROAD) flow/eco_apply.tcl)
 
 # The final stage also saves a picture of the layout, which needs a display

@@ -34,6 +34,34 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 33 "$port_buffers port buffers placed at their pins"
 
+# Input port nets keep only the cell at the pin. With the AHB slave beside its pins in the
+# narrow west zone, the placer's buffering of scan_en left nine of its flip-flops on the
+# port's own net, up to 13 um from the pin (run 16), so every other load moves behind the
+# net's one buffer.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk hclk}} continue
+    set buffers {}
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers $iterm
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {[llength $buffers] != 1 || [llength $others] == 0} continue
+    set inner_net [[[[lindex $buffers 0] getInst] getFirstOutput] getNet]
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $inner_net
+        incr moved_loads
+    }
+}
+utl::info FLW 39 "$moved_loads loads of input port nets moved behind the cell at the pin"
+
 # Spare clusters: each bank's channel between its bitmap and its stack, four points along
 # the spine under the bank columns, and two in each side zone level with the bank rows
 set core [$block getCoreArea]

@@ -1,0 +1,165 @@
+# ECO on the routed database: setup and hold misses, judged on extracted parasitics, mended
+# by threshold swaps that keep every cell's footprint
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+read_db $build/route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set block [ord::get_db_block]
+
+# Parasitics extracted from the routed wires, annotated at both corners, and the
+# constraints read after them so that port budgets count from the extracted tree
+proc extracted_timing {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc figures {file} {
+    file delete $file
+    foreach command {
+        {report_worst_slack -max -digits 1}
+        {report_tns -max -digits 1}
+        {report_worst_slack -min -digits 1}
+        {report_tns -min -digits 1}
+        {report_check_types -max_slew -max_capacitance -violators}
+    } {
+        tee -file $file -append $command
+    }
+}
+
+extracted_timing $build/eco_before.spef
+figures $reports/eco_before.txt
+
+# Setup by swapping threshold flavours alone. Every flavour of a cell has the same footprint
+# and pins, so the routing stands as it is. The repairs report each changed cell to the
+# global router, which therefore holds the routed design's guides, and which removes the
+# wires of the nets it is told of. The swaps are therefore written out, and
+# flow/eco_apply.tcl makes them on the routed database in a session of its own.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+source flow/route_layers.tcl
+global_route -start_incremental
+# Release 2.0's first layout met setup here by 1.5 ps and missed it in sign-off by 1.2 ps
+# (run 16), so the swaps work to a margin of 5 ps.
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
+
+# Hold misses that the margin at global route left: on each missing path, the cell with the
+# most setup slack in hand is turned one flavour slower (SLVT to LVT, LVT to RVT), one cell a
+# path a round. The router gives up to 20 ps of optimism on hold (runs/hold_margin.rst),
+# which one slower cell covers on a short path. The launching flip-flop is a candidate too,
+# since a path of one RVT inverter into an SRAM (run 11) has no other cell to slow; its
+# clock pin load barely changes with the flavour.
+set slower_suffix {_SL _L _L _R}
+for {set round 1} {$round <= 8} {incr round} {
+    set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+    if {[llength $misses] == 0} break
+    # Choices first, then the swaps, since a swap retimes the design under the paths
+    set choices [dict create]
+    foreach path $misses {
+        set best ""
+        set best_slack 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [llength [get_property $pin clocks]]} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+            set name [[$inst getMaster] getName]
+            set target ""
+            foreach {from to} $slower_suffix {
+                if {[string match *_ASAP7_75t$from $name]} {
+                    set target [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+                    break
+                }
+            }
+            if {$target eq "" || $target eq "NULL"} continue
+            set setup_slack [get_property $pin slack_max]
+            if {![string is double -strict $setup_slack] || $setup_slack < 25} continue
+            if {$best eq "" || $setup_slack > $best_slack} {
+                set best [list [$inst getName] [$target getName]]
+                set best_slack $setup_slack
+            }
+        }
+        if {$best ne ""} {
+            dict set choices {*}$best
+        }
+    }
+    set turned [dict size $choices]
+    dict for {name master} $choices {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    utl::info FLW 84 "eco hold round $round: [llength $misses] misses, $turned cells turned slower"
+    if {$turned == 0} break
+}
+# Clock pins over the slew limit. Sign-off allows 60 ps at the typical corner, and on run 7
+# the slow corner read 64.9 ps where the typical one read 61.3 ps, on the leaf nets of two
+# queue entries whose buffer stands 30 um from its registers. Each clock buffer that drives a
+# register's clock pin over 60 ps at the slow corner is turned to its SLVT flavour, which has
+# the same footprint, so the routing stands.
+set leaf_limit 60.0
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {![string is double -strict $slew] || $slew <= $leaf_limit} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[regexp {^(BUF\w+_ASAP7_75t)_(L|R)$} [[$leaf getMaster] getName] -> base]} {
+        dict set leaves [$leaf getName] ${base}_SL
+    }
+}
+# Run 8 read 60.1 ps at TT after that swap alone. The buffer above each such leaf is turned
+# SLVT too, for a sharper input, and the leaf's flip-flops RVT where setup allows, since an RVT
+# flip-flop's clock pin loads 3% less than an LVT one's.
+set sinks_turned 0
+dict for {name master} [dict create {*}$leaves] {
+    set leaf [$block findInst $name]
+    set above [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$above ne "NULL" && [regexp {^(BUF\w+_ASAP7_75t)_(L|R)$} [[[$above getInst] getMaster] getName] -> base]} {
+        dict set leaves [[$above getInst] getName] ${base}_SL
+    }
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {![regexp {^(SDFH\w+_ASAP7_75t)_L$} [[$sink getMaster] getName] -> base]} continue
+        set worst 1e9
+        foreach pin [get_pins -of_objects [get_cells [$sink getName]]] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+        if {$worst < 30} continue
+        dict set leaves [$sink getName] ${base}_R
+        incr sinks_turned
+    }
+}
+dict for {name master} $leaves {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+utl::info FLW 85 "eco: [dict size $leaves] cells turned for clock pin slew, $sinks_turned of them flip-flops"
+figures $reports/eco_after.txt
+
+set swaps [open $build/eco_swaps.tcl w]
+puts $swaps "# Threshold swaps chosen by flow/eco.tcl (generated)"
+set count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $master} {
+        puts $swaps [list swap [$inst getName] $master]
+        incr count
+    }
+}
+close $swaps
+utl::info FLW 82 "eco: $count threshold swaps"
