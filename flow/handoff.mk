@@ -98,7 +98,7 @@ $(HANDOFF_CHECK)/database.tsv: $(HANDOFF_DB) scripts/check_handoff_db.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	$(call handoff_session,database,CHECK_DB=$(HANDOFF_DB) CHECK_DATABASE=$@ $(HANDOFF_OPENROAD) scripts/check_handoff_db.tcl)
 
-HANDOFF_CHECK_RUN = $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF_BUILD) --flat $(HANDOFF_CHECK) \
+HANDOFF_CHECK_RUN = $(PYTHON_EXE) $(LAYOUT_CHECK_HANDOFF) --views $(HANDOFF_BUILD) --flat $(HANDOFF_CHECK) \
   --flow-build $(FLOW_BUILD) --parasitics $(HANDOFF_PARASITICS) --tech-lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   --driver-libs "$(call handoff_drivers,SS)" "$(call handoff_drivers,TT)" "$(call handoff_drivers,FF)"
 
@@ -106,9 +106,10 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
 	@$(HANDOFF_CHECK_RUN) --work $(HANDOFF_CHECK)/views > $(HANDOFF_CHECK)/check.txt 2>&1; status=$$?; \
 	  cat $(HANDOFF_CHECK)/check.txt; exit $$status
 
-# Each case breaks a copy of one kind of view, and the check must reject it with the lines named here
+# Each case breaks a copy of one kind of view, and the check must reject it with the lines named
+# here. The compact layout adds a south pin moved off its M7 track.
 handoff-check-broken: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
-	@status=0; for case in liberty early lef pins gds sdc; do \
+	@status=0; for case in liberty early lef pins gds sdc $(if $(filter compact,$(LAYOUT)),south); do \
 	  case $$case in \
 	    liberty) expected="timing SS" ;; \
 	    early) expected="timing SS,timing TT,timing FF" ;; \
@@ -116,6 +117,7 @@ handoff-check-broken: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
 	    pins) expected="pin order against lef" ;; \
 	    gds) expected="gds pins against lef" ;; \
 	    sdc) expected="sdc against functional constraints" ;; \
+	    south) expected="lef against database,pin sides" ;; \
 	  esac; \
 	  report=$(HANDOFF_CHECK)/broken_$$case.txt; \
 	  $(HANDOFF_CHECK_RUN) --work $(HANDOFF_CHECK)/broken_$$case --break $$case > $$report 2>&1; result=$$?; \

@@ -663,7 +663,7 @@ def compare_library(old_path, new_path, corner, view, threshold, lef_pins, repor
     summaries.append(f"  {label:<9} {compared} ports, {arcs_compared} tables, {largest_text}, {over} over threshold")
 
 
-def compare_liberty(old_dir, new_dir, threshold, lef_pins, report):
+def compare_liberty(old_dir, new_dir, threshold, lef_pins, report, by_port=False):
     report.append(f"Liberty (threshold {threshold} ps)")
     findings = []
     summaries = []
@@ -680,6 +680,10 @@ def compare_liberty(old_dir, new_dir, threshold, lef_pins, report):
         report.append("  headers, pins, arcs, table indexes and capacitances equal")
     report.append(f"  ports over {threshold} ps (largest difference over the port's tables):")
     findings.sort(key=lambda finding: -finding[0])
+    if by_port:
+        report[-1] = f"  ports over {threshold} ps, each at its largest difference over every corner, view and table:"
+        seen = set()
+        findings = [finding for finding in findings if not (finding[2] in seen or seen.add(finding[2]))]
     for difference, label, name, key, point, old_value, new_value in findings:
         report.append(f"    {label:<9} {name:<16} {arc_text(key):<40} {point:<14}"
                       f" {old_value:8.2f} -> {new_value:8.2f} ({new_value - old_value:+.2f} ps)")
@@ -694,6 +698,7 @@ def main():
     parser.add_argument("old_dir")
     parser.add_argument("new_dir")
     parser.add_argument("--threshold-ps", type=float, default=5.0, help="list ports whose timing moves by more (ps)")
+    parser.add_argument("--by-port", action="store_true", help="one line a port, at its largest difference")
     args = parser.parse_args()
     start = time.time()
 
@@ -709,7 +714,7 @@ def main():
         compare_pin_order(os.path.join(args.old_dir, f"{BLOCK}_pins.txt"),
                           os.path.join(args.new_dir, f"{BLOCK}_pins.txt"), report)
         compare_sdc(os.path.join(args.old_dir, f"{BLOCK}.sdc"), os.path.join(args.new_dir, f"{BLOCK}.sdc"), report)
-        compare_liberty(args.old_dir, args.new_dir, args.threshold_ps, lef_pins, report)
+        compare_liberty(args.old_dir, args.new_dir, args.threshold_ps, lef_pins, report, args.by_port)
     except ParseError as error:
         fail(str(error))
     report.append(f"Compared in {time.time() - start:.1f} s")

@@ -25,4 +25,21 @@ if {![regexp {group} $report]} {
 set channel [open $::env(PATHS_REPORT) w]
 puts $channel [format "%s at %s, functional mode, worst ten endpoints of each path group, ps" [expr {$kind eq "max" ? "setup" : "hold"}] $corner]
 puts -nonewline $channel $report
+
+# Transports across the floorplan, each at its worst path
+puts $channel [format "\n%s at %s of the transports, ps" [expr {$kind eq "max" ? "setup" : "hold"}] $corner]
+foreach {label pattern} {
+    "status to the response registers" {u_response_path.*_reg/D}
+    "completion events to the queues" {g_queue*entry*_reg/D}
+    "grants to the SRAM addresses" {g_bank*u_macro/addr_in*}
+    "requests to the banks' stage 3" {g_bank*.u_bank.s3_*_reg/D}
+} {
+    set pins [get_pins $pattern]
+    if {[llength $pins] == 0} {
+        utl::error FLW 96 "no pins match $pattern"
+    }
+    set path [find_timing_paths -to $pins -path_delay $kind -group_path_count 1]
+    puts $channel [format "%-34s %6.1f  %s to %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $channel
