@@ -11,7 +11,8 @@ review of the register access, and M1 and M2 from the Murphi models described in
 the plan that came to light later, R12 when the bench was first built at six and
 seven banks and R13 in the layout's spare cells. R14 to R18 are faults found in
 the plan of release 1.2, the metal-only change of release 1.1 described in
-"einbeck-brs specification", section Releases.
+"einbeck-brs specification", section Releases, and R19 to R23 faults found in
+the plan of release 2.0, release 1.1's design in a smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,54 @@ the plan of release 1.2, the metal-only change of release 1.1 described in
        change in the patched copy, the credits back to 8 and the revision back
        to 0, and each must fail the bench.
      - run 14
+   * - R19
+     - The floorplan stage stops a netlist that fills more than 56% of the
+       core, and the floorplan check holds the placed design to 56%, so any
+       smaller outline for the same netlist is stopped at its first stage.
+     - high
+     - Release 2.0's starting utilization (62%) is stated with its derivation
+       in "einbeck-brs specification", section Floorplan. The compact layout's
+       floorplan stage and floorplan check read it from the compact outline's
+       figures, and release 1.1's keep 56%.
+     - run 17 (``make check-floorplan LAYOUT=compact``: 62.6% against 63%),
+       CI step ``ci-compact``, run 18
+   * - R20
+     - The pending list may hold any row while the compact layout is made, so a
+       row could also leave an item of release 1.1 or 1.2 open.
+     - medium
+     - ``signoff/pending`` names only ``einbeck_brs_compact`` items, and
+       ``--release`` on all three configurations allows nothing open.
+     - run 18, ``--release`` on the three configurations
+   * - R21
+     - The area target is a ceiling (41,400 um²) that nothing ties to the
+       outline once it is frozen, so a later outline could grow back to it
+       unnoticed.
+     - medium
+     - The compact configuration's goal on ``die_area_um2`` takes the frozen
+       outline's die area, and the README states it.
+     - run 17 (``goals``: 40,816 um² against at most 40,817), run 18
+   * - R22
+     - Editing release 1.1's stage scripts or own checks for the new outline
+       would rebuild release 1.1 and could move the base of release 1.2's ECO.
+     - high
+     - The compact layout has scripts of its own for the floorplan, global
+       placement, floorplan check and design targets, with its figures in one
+       outline file that is among those stages' hashed inputs. Unchanged
+       scripts are shared. Release 1.1's stage hashes stay as they were, and
+       ``make eco-base-check`` holds its final DEF and netlist to their
+       checksums after each change to the makefiles or a shared script.
+     - ``make eco-base-check`` on the working folder after each change, run 18
+   * - R23
+     - The compact flow writes where the released ones do. ``make
+       power-sources`` would write the compact grid's feed points into the file
+       that both released configurations include, and the views and checks
+       would overwrite the released ones.
+     - high
+     - One setting, ``LAYOUT=compact``, sends the flow, the hand-off views, the
+       own checks, the run-time Liberty copy and the feed points
+       (``signoff/power_sources_compact.toml``, included only by the compact
+       configuration) to places of their own.
+     - run 17, run 18
    * - S1
      - After a short fabric reset, the old access's acknowledge can complete the
        next AHB access, because it arrives after the slave has already loaded

@@ -10,7 +10,8 @@ AHB-Lite interconnect on its south edge. The switch top places eight copies,
 each serving 2,048 barrier groups. These notes give what the top must provide
 around each copy and what it receives. The behaviour at the ports is specified
 in "einbeck-brs interface". Release 1.2 changes the release credits and is not a
-drop-in replacement for release 1.1 (see `Release 1.2`_).
+drop-in replacement for release 1.1 (see `Release 1.2`_). Release 2.0 has
+release 1.1's function in a smaller outline (see `Release 2.0`_).
 
 Figures marked run 12 come from the database of release 1.1, made by the release
 run (run 12) from an empty build folder, which passed sign-off. Its layout and
@@ -519,6 +520,75 @@ of ``rel_msg[103]`` and ``rel_msg[12]`` are up to 27.8 and 20.9 ps later at SS
 engines. The other ``rel_msg`` arcs move by at most 4.2 ps, and every other
 table by less than 0.7 ps (run 14). A top that uses release 1.2 must read its
 own Liberty views.
+
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.1's function in a smaller outline: the same RTL
+(8 credits, STATUS[15:12] reading 0), the same ports with the same names,
+edges and order, and the same constraints. Every figure of these notes that
+does not concern the layout holds for it unchanged. Its die is 10.0% smaller,
+so eight slices save 36,433 um² on the switch die. The top sees the
+differences below (run 17, the working run, whose layout the release run
+repeats).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - die
+     - 228.312 x 198.720 um (45,370 um²)
+     - 208.224 x 196.020 um (40,816 um²)
+   * - core, inset 1.08 um
+     - 226.152 x 196.560 um
+     - 206.064 x 193.860 um
+   * - spine, west and east zones
+     - 28.56 um, 24.08 um each
+     - 25.86 um, 14.04 um each
+   * - west pins, M4
+     - y = 194.700 to 4.044, 0.576 um apart
+     - y = 185.388 to 10.620, 0.528 um apart
+   * - east pins, M4
+     - y = 193.308 to 5.388, 1.392 um apart
+     - y = 191.964 to 4.044, 1.392 um apart
+   * - south pins, M7
+     - x = 6.160 to 20.112, 0.128 um apart
+     - x = 3.088 to 13.072, one or two M7 tracks (0.064 or 0.128 um) apart,
+       with a gap over the M7 supply straps from 4.816 to 6.736
+   * - north pins, M7
+     - x = 90.896 and 92.880
+     - x = 80.848 and 82.832, in the mouth of bank 1's channel
+   * - M9 supply straps
+     - ten per rail, VSS at 9.676 + 22.248k, VDD 3.2 um east
+     - nine per rail, VSS at 21.880 + 22.248k for k = 0 to 8, VDD 3.2 um
+       east, y = 1.071 to 194.949
+   * - mean core_clk arrival at the registers in sign-off, SS / TT / FF
+     - 400.5 / 300.8 / 243.2 ps
+     - 403.3 / 301.6 / 242.8 ps
+   * - mean hclk arrival, SS / TT / FF
+     - 94.7 / 70.3 / 56.7 ps
+     - 99.0 / 73.8 / 59.7 ps
+
+The pin list among release 2.0's views gives every pin and strap, and it is
+the reference. The pins stay on the kit's track grid counted from the block's
+origin. Release 1.1's M9 straps stood 12.2 um further east relative to the
+west edge, so a top's bump plan over the block must follow the new straps.
+
+Boundary timing changes port by port, because the layout behind every port is
+new. The port budgets and the 40 ps output transition hold as in release 1.1,
+and the views agree with the flat block within 0.25 ps. Against release 1.1's
+views, 511 of the 580 ports have an arc that moved by more than 5 ps at some
+corner. The largest moves are setup constraints of ``arr_flit`` inputs (up to
+221.7 ps at SS), which follow where the hold repair put its delay cells, and
+clock-to-output arcs of ``scan_out``, ``hrdata``, ``rel_msg`` and
+``rsp_status`` at the largest loads of their tables (up to 161.8 ps on
+``scan_out[7]`` at 184 fF). The core_clk insertion arc moved by 10.8 ps. The
+run record of release 2.0 names every port with its largest move. A top that
+uses release 2.0 must read release 2.0's views and time its boundary again.
 
 AHB-Lite
 ========

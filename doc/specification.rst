@@ -53,6 +53,13 @@ ECO's patches. Release 1.2 is not a drop-in replacement for release 1.1, because
 a downstream that holds 8 messages per engine overflows after a core reset (see
 "einbeck-brs integration notes", section Release 1.2).
 
+Release 2.0 is an area derivative of release 1.1. It is release 1.1's RTL (8
+credits, STATUS[15:12] reading 0) and bench in a smaller outline, with the same
+ports, pin edges and pin order, laid out anew on every layer. Its die is
+208.224 x 196.02 um (40,816 um²), 10.0% below release 1.1's (see `Release 2.0
+outline`_). Folding release 1.2's change into a compact layout is left to a
+later release.
+
 Parameters
 ==========
 
@@ -1131,6 +1138,130 @@ the south edge, under the west zone, AHB-Lite and scan. ``core_clk`` and
 ``core_rst_n`` are on the north edge. The pin order is listed in "einbeck-brs
 integration notes", section Pins.
 
+Release 2.0 outline
+-------------------
+
+Release 2.0 lays out release 1.1's RTL in a smaller outline, because the switch
+die carries eight slices and pays for every square micron of this block eight
+times. The bank units, their order and orientation, the keep-outs, the pin
+edges and the pin order stay as in release 1.1. Only the side zones and the
+spine shrink, and the die loses 10.0% of its area.
+
+We derived the outline from release 1.1's routed layout (run 12).
+``make outline-derivation`` reads a routed database and gives the placed cell
+area of each region by class (logic, clock tree, hold, repair, port, spare,
+taps), each region's density over its rows, and the global-route demand across
+the spine. On run 12 it gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - region
+     - row area (um²)
+     - cells (um²)
+     - of them logic (um²)
+     - density
+   * - west zone, both rows
+     - 3,723
+     - 832
+     - 634
+     - 22.4%
+   * - each bank channel, with the room beside its state SRAM
+     - 766 to 849
+     - 341 to 430
+     - 262 to 359
+     - 40.5% to 53.3%
+   * - spine
+     - 5,695
+     - 2,847
+     - 2,483
+     - 50.0%
+   * - east zone, both rows
+     - 3,889
+     - 444
+     - 354
+     - 11.4%
+
+The zones were the slack. A macro must stand flush with the west or east core
+edge or at least 14 um from it, so the narrowest zone that keeps the rule is
+14.04 um (260 sites). That outline, with release 1.1's spine, is the ceiling of
+41,378 um² die area (run 15). At its global placement the west zone held 748 um²
+of cells at 36.9% and the east zone 532 um² at 24.3%, well below the channels'
+60%.
+
+The spine's height follows from its cell area and its track demand. In run 15
+the spine held 2,730 um² of cells over 206.06 um, 53.1% of its rows. At the
+channels' 60% that needs 24.84 um between the macros (the keep-outs included),
+against 27.58 um there. The busiest cut across the spine carried 303 nets on M4
+and 222 on M6 at global route. With 75% of the tracks clear of the power wires
+taken as usable, the same derating that global placement works with, M4 and M6
+need 19.4 and 20.0 um. So the cell area sets the height, and the spine is 10
+rows (2.70 um) lower than in release 1.1, 25.86 um between the bitmaps and
+24.88 um between the nearest macros. Run 15's global route had no overflow and
+met setup (+8.0 ps) and hold (+9.6 ps) after repair, so the outline was changed
+that once and then frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - die (width x height)
+     - 228.312 x 198.72 um, 45,370 um²
+     - 208.224 x 196.02 um, 40,816 um²
+   * - core (width x height)
+     - 226.152 x 196.56 um, 44,452 um²
+     - 206.064 x 193.86 um, 39,948 um²
+   * - aspect (core)
+     - 1.151
+     - 1.063
+   * - west and east zones
+     - 24.084 um each
+     - 14.04 um each
+   * - spine, between the bitmaps
+     - 28.56 um
+     - 25.86 um
+   * - bank rows, bank-unit pitch, channel
+     - 84.0 um, 44.496 um, 11.056 um
+     - the same
+   * - starting utilization, SRAMs included
+     - 56.28%, read as 56%
+     - 62.62%, read as 63%
+   * - routed utilization
+     - 60.4% (run 12)
+     - 67.4% (run 17)
+
+The starting utilization is counted as in release 1.1. The synthesized cells
+with the port and spare cells (5,353 um²) and the SRAMs (19,663 um²) fill
+62.62% of the release 2.0 core, which is read to the whole percent as 63%. The
+compact layout's floorplan stage stops a netlist above 63.5%, and its floorplan
+check holds the placed design to 63% within 1.5 points, as release 1.1's hold
+it to 56%. Release 1.1's outline and its 56% are unchanged.
+
+The units stay where the slicing puts them (see the table above for release
+1.1): the lanes and the AHB slave in the west zone, the crossbar at the spine's
+centre, each bank's logic in its channel, and the completion queues and
+release engines in the east zone. Placement is not fenced, and the placer
+decides within that plan. ``make outline-derivation`` also gives the share of
+each unit's registers by region (the combinational cells carry no unit name).
+In run 16 the lanes kept 82% to 100% of theirs in the west zone, the crossbar
+87% in the spine, the response path 90% in the west zone, and each bank 56% to
+73% in its own channel with most of the rest in the spine. The completion
+queues and release engines sit mostly in the spine (58% and 67%) and the rest
+in the east zone (21% and 32%). In release 1.1 they stood 75% and 100% in the
+spine, so the narrower east zone moved part of them toward the release pins,
+as the data flow suggests.
+
+Pins keep their edges, names and order, and their coordinates follow the
+outline. The west and east pins spread over the lower core height as before. The
+110 south pins under the 14.04 um west zone have one M7 track each, so the
+floorplan stage puts them only on the M7 tracks at least 0.128 um clear of the
+M7 strap pairs of the power grid, 110 of the 128 such tracks between 3.09 and
+13.07 um. The compact floorplan check fails a south pin under an M7 strap.
+
 Block boundary
 ==============
 
@@ -1314,6 +1445,21 @@ flow's power grid into the sign-off configuration. The drop
 must stay within 3% on each rail. This block is one level of the switch die, so
 the 3% is its own share, and the die's drop down to the bumps belongs to the
 switch top.
+
+Release 2.0 builds its grid with the same script, which takes every offset from
+the placed SRAMs, so each pattern keeps its place in the bank units. The M9
+straps stay at half the bank-unit pitch, and the narrower core holds nine of
+each rail instead of ten. The first strap, a VSS one, stands 20.8 um from the
+west core edge and the first VDD strap 24.0 um (8.6 and 11.8 um in release 1.1),
+so the west zone is farther from its feed points.
+The feed points stay on every other M9 strap of each rail, every 40 um from 20 um
+above the core's south edge: five of the nine straps, 25 points per rail as
+before, at x = 21.88, 66.38, 110.87, 155.37 and 199.86 um for VSS and 3.2 um
+east of those for VDD. ``make power-sources LAYOUT=compact`` writes them to a
+file of their own that only release 2.0's sign-off configuration includes.
+In run 17 the drop was 2.34% on VDD (16.4 mV), at its worst in the west zone
+(10.7, 133.1 um), and 2.18% on VSS (15.3 mV) under bank 5's state SRAM, against
+2.20% and 2.05% in release 1.1 (run 12).
 
 Timing plan
 ===========

@@ -179,3 +179,36 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - 6,875
      - 43,592 placed, 25 spares taken
      - `Release 1.2 <release_1_2.rst>`_
+   * - 15
+     - RTL of c278988 (release 1.1's)
+     - release 2.0's ceiling outline (zones 14.04 um, spine 28.56 um), judged at global placement and global route and stopped in detailed routing
+     - +8.0 at global route
+     - 0
+     - +9.6 at global route
+     - 0
+     - not routed
+     - not routed
+     - not routed
+     - `Release 2.0 <release_2_0.rst>`_
+   * - 16
+     - RTL of c278988
+     - release 2.0's frozen outline (spine 25.86 um) to sign-off: setup missed by 1.19 ps at SS, nine flip-flops on ``scan_en``'s own net 12.9 um from the pin
+     - -1.2
+     - -1.6
+     - +1.7
+     - 0
+     - 0
+     - 6,969
+     - 43,808 placed
+     - `Release 2.0 <release_2_0.rst>`_
+   * - 17
+     - RTL of c278988
+     - release 2.0 with port loads behind the pin's buffer and a 5 ps setup margin in the ECO: every check but ``record`` passes (``record`` needs the release run)
+     - +7.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 6,969
+     - 43,808 placed
+     - `Release 2.0 <release_2_0.rst>`_

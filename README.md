@@ -10,6 +10,26 @@ The picture is the layout of run 12, cells in grey, spare cells in yellow and po
 
 Release 1.2 is **signed off**, and release 1.1, its base, still builds and signs off unchanged. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit bca1b73 with an empty build folder (run 14) rebuilt release 1.1, checked its final DEF and netlist against run 12's checksums, made the metal-only change of release 1.2 on it and signed off both: SIGNOFF PASS for `einbeck_brs` (29 checks passed, `rebuilt` among them) and for `einbeck_brs_eco` (31 passed, `equiv`, `rtl`, `frozen`, `faults` and `rebuilt` among them), and our own checks passed on both netlists and both sets of views. `signoff run signoff/NAME.toml --release` on run 14's build folder at commit b151325 then gave SIGNOFF PASS for both: `einbeck_brs` 30 checks passed and `einbeck_brs_eco` 32 passed, `rebuilt` (9 of 9) and `record` (25 of 25) among them for each, and `faults` (2 of 2) for release 1.2. `signoff/pending` is empty.
 
+Release 2.0 (`runs/release_2_0.rst`) is release 1.1's RTL and bench in a smaller outline: die 208.224 x 196.02 um (40,816 um2) against release 1.1's 228.312 x 198.72 um (45,370 um2), 4,554 um2 or 10.0% less per slice and 36,433 um2 less per switch die of eight slices. The side zones shrank to the 14 um macro clearance (14.04 um) and the spine by ten rows to 25.86 um, as its cell area needs at the channels' 60% density; the outline is frozen there, and the compact configuration's goal holds `die_area_um2` to at most 40,817 um2. It starts at 63% utilization (62.62%, SRAMs included) where release 1.1 starts at 56%. Function, pins, pin edges and pin order are release 1.1's; the pin coordinates, supply straps (nine per rail) and boundary timing are new, and its views stand in `handoff/release_2_0` ("einbeck-brs integration notes", section Release 2.0). In the working folder (run 17, commit 05f38df) `signoff run signoff/einbeck_brs_compact.toml` passed every check but `record`, which only the release run's `--record` writes, and our own checks passed on its netlist, views and placed database.
+
+| release 2.0 | specification | measured, run 17 | release 1.1, run 12 |
+|---|---|---|---|
+| die area | at most 41,400 um2 (the ceiling), frozen at 40,817 | 40,816 um2 (208.224 x 196.02 um), aspect 1.063 | 45,370 um2, aspect 1.151 |
+| utilization | 63% at the floorplan (release 2.0's figure) | 62.62% at the floorplan, 67.4% routed | 56.28%, 60.4% |
+| setup WNS, func, SS / TT / FF | at least 0 | +7.87 / +178.5 / +261.9 ps | +1.07 / +191.7 / +270.7 ps |
+| hold WNS, func, SS / TT / FF | at least 0 | +4.6 / +11.7 / +1.9 ps | +10.3 / +9.9 / +0.4 ps |
+| setup WNS, shift | at least 0 | +5.52 ns | +5.54 ns |
+| static IR drop, VDD / VSS | at most 3% | 2.34% / 2.18% | 2.20% / 2.05% |
+| DRC, LVS | clean | 0 judged markers; 0 shorts, 0 opens of 44,764 nets | clean; 0 opens of 44,548 |
+| clock pin slew at TT | at most 60 ps | 26.7 ps | 34.7 ps |
+| port register skew, SS | within 45.5 ps of the mean | 14.4 ps | 21.1 ps |
+| core_clk skew at SS; SRAM clock advance | 60 ps; 0 to 60 ps | 42.2 ps; 19.5 to 48.5 ps | 44.8 ps; 12.3 to 51.2 ps |
+| output transition into 5 fF, SS | at most 40 ps | 29.6 ps | 31.9 ps |
+| cells on a port's net | within 5 um of the pin | 5.0 um at worst | 3.3 um |
+| SLVT share | at most 28% | 0.6% | 0.5% |
+| power at TT | | 100.4 mW | 100.4 mW |
+| hand-off views against the flat block | within 2 ps | within 0.25 ps | within 0.42 ps |
+
 Release 1.2 (`runs/release_1_2.rst`) gives the release engines 12 credits instead of 8, for a replication stage that holds 12 messages per engine, and reads a metal revision of 1 in STATUS[15:12]. It is not a drop-in replacement for release 1.1: a top whose replication stage holds 8 messages per engine must keep release 1.1 ("einbeck-brs integration notes", section Release 1.2). It was made from 25 of release 1.1's spare cells and new wire on M1 to M4. Nothing below M1 and nothing from V4 up changes, no cell is added, removed, moved or resized, and only the 62 nets of the change list are routed again. Its hand-off views stand in `handoff/release_1_2`; the LEF, pin list and port constraints equal release 1.1's.
 
 | release 1.2 | specification | measured | from |
@@ -77,6 +97,11 @@ The outline did not move. The new netlist fills 56.05% of the frozen core, and 5
 - In release 1.2, the clock-to-output arcs of `rel_msg[103]` and `rel_msg[12]` are up to 27.8 and 20.9 ps later at SS than in release 1.1, from the new wires that run beside their nets, and hold at SS moved from 10.3 to 7.9 ps on a path from `scan_in[1]` that the change does not touch, for a cause not traced.
 - A thirteenth credit that arrives in the same cycle as a message, with the counter at 12, must not set the flag. Dropping `~sending` from the overflow condition is not caught by the patched bench, nor by release 1.1's for the ninth credit, because the bench decides the expected flag when it drives the pulse.
 - The patched bench checks the revision at the start of every run, so on release 1.1's RTL every run fails there first and the credit checks are not reached; the credits fault shows those checks on their own.
+- Release 2.0 keeps thin hold margins (+1.9 ps at FF on bank 6's stage-3 to stage-4 registers, +4.6 ps at SS from `scan_in[4]`), and its farthest port cell stands 5.0 um from its pin, at the limit of the boundary rule.
+- Release 2.0's worst IR point lies in the west zone (2.34% on VDD at x = 10.7 um), which is 14.4 um from the first VDD strap with feed points; the grid keeps release 1.1's pattern relative to the bank units, so the narrower zone lost the strap it had.
+- The compact layout's own scripts are copies of release 1.1's with their outline figures read from `flow/compact/outline.tcl` (floorplan, global placement, ECO, floorplan check, design targets, view check). A fix to one copy must be carried to the other by hand, because release 1.1's stay as they are.
+- `flow/route_layers.tcl` says that M2 and M3 are derated harder at global route, but it holds no command, so the global router works at 0% adjustment in every layout (its log shows `GRT-0022 Global adjustment: 0%`). It is part of release 1.1's frozen route stage and stays as it is; the figures in the run records are those of the flow as it runs.
+- `make outline-derivation` attributes only registers and clock gates to units, because the flat netlist's combinational cells carry synthesis numbers (26,082 of 35,432 logic cells are unassigned).
 - `eco/finish.tcl` counts the spares' tie cells with the taken spares in its report of paths through the new logic (57 cells named, 25 taken); the tie cells have no paths and add nothing to the figures.
 
 ## Test
@@ -85,20 +110,23 @@ The outline did not move. The new netlist fills 56.05% of the frozen core, and 5
 make ci
 ```
 
-`.ci/run` installs what is missing and calls `make ci`, which runs its six steps one by one and closes with a count of them. They are:
+`.ci/run` installs what is missing and calls `make ci`, which runs its seven steps one by one and closes with a count of them. They are:
 
 - `signoff run signoff/einbeck_brs.toml --only lock,design,bench,coverage,mutants`: the limits, the design description, every bench run on the RTL, line and branch coverage, and the mutants;
 - the bench at six banks with short runs (`make ci-banks`);
 - the flow through global placement (`make flow-ci`), whose last script fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed database, for the constraints and taps in both modes;
 - `scripts/check_floorplan.tcl`, our own check of the placed design against the floorplan and scan targets (utilization, keep-outs, pin sides and lane order, macro orientation, nine chains, the spare cells, routing layers);
-- `make ci-eco`: release 1.2's RTL and bench patched into a copy (`make eco-sources`), then `signoff run signoff/einbeck_brs_eco.toml --only lock,design,bench,coverage,mutants`.
+- `make ci-eco`: release 1.2's RTL and bench patched into a copy (`make eco-sources`), then `signoff run signoff/einbeck_brs_eco.toml --only lock,design,bench,coverage,mutants`;
+- `make ci-compact`: release 2.0's compact layout through global placement (`make flow-ci LAYOUT=compact`), its `signoff run --early` and its own floorplan check, which holds it to 63% and its south pins off the M7 straps.
 
-`make model` runs the two Murphi models (outside CI, about three minutes). `make signoff` rebuilds release 1.1 to GDS, builds its hand-off views, runs its whole sign-off and our own checks on its netlist and views, then checks the base against run 12's checksums (`make eco-base-check`), makes release 1.2 on it (`make eco`: the change list, the routing rounds, extraction, GDS), compares the masks (`make eco-masks`), builds release 1.2's views and signs it off with the same own checks (119 minutes at 12 threads in run 14: 57 in release 1.1's flow, 16 in release 1.2's stage; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). `make eco-pictures` draws the two zones of the change. `make handoff` builds and checks the hand-off views alone. `make pictures` and `make congestion-map` draw the layout, the clock tree and the final netlist's global-route congestion, and `make clock-leaves`, `make worst-paths` and `make hold-compare` write the tables of the run records.
+A clean clone of commit 05f38df passed all seven steps under `.ci/run` with an empty HOME in 26 minutes, on a machine that was also running a flow; the six steps before release 2.0 took about 10 minutes alone.
+
+`make model` runs the two Murphi models (outside CI, about three minutes). `LAYOUT=compact` on any flow, view or check target works on release 2.0's layout in `build/compact` (`make gds LAYOUT=compact`, `make handoff LAYOUT=compact`, and so on), and `make outline-derivation` measures a routed database by region for the outline's derivation. `make signoff` runs three chains side by side, one for each release, and the sign-off runs take turns. It rebuilds release 1.1 to GDS, builds its hand-off views, runs its whole sign-off and our own checks on its netlist and views, then checks the base against run 12's checksums (`make eco-base-check`), makes release 1.2 on it (`make eco`: the change list, the routing rounds, extraction, GDS), compares the masks (`make eco-masks`), builds release 1.2's views and signs it off with the same own checks (119 minutes at 12 threads in run 14: 57 in release 1.1's flow, 16 in release 1.2's stage; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Once release 1.1's GDS is built, release 2.0's chain builds the compact layout to GDS, its views, its sign-off and its own checks; the two detailed routes do not run at once, since together they would need more than the machine's 47 GB. `make eco-pictures` draws the two zones of the change. `make handoff` builds and checks the hand-off views alone. `make pictures` and `make congestion-map` draw the layout, the clock tree and the final netlist's global-route congestion, and `make clock-leaves`, `make worst-paths` and `make hold-compare` write the tables of the run records.
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. `make signoff` also needs, on the path: GNU make, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog (`iverilog`, `vvp`), KLayout with its Python module (`$PYTHON_EXE`), Python 3, `xvfb-run` (Debian's `xvfb`, for the layout pictures that the flow saves, which stop without a display), GNU `patch` (release 1.2's patched copy), and `gzip`, `sha256sum` and `awk` from the base system, with the ASAP7 platform where it lies under `$FLOW_HOME/platforms/asap7`. `.ci/run` installs `make`, `python3`, `xvfb` and `patch` when they are missing. The Murphi models need Debian's `rumur`.
+The project needs the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. `make signoff` also needs, on the path: GNU make, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog (`iverilog`, `vvp`), KLayout with its Python module (`$PYTHON_EXE`), Python 3, `xvfb-run` (Debian's `xvfb`, for the layout pictures that the flow saves, which stop without a display), GNU `patch` (release 1.2's patched copy), `flock` from util-linux (the sign-off runs' turns in `make signoff`), and `gzip`, `sha256sum` and `awk` from the base system, with the ASAP7 platform where it lies under `$FLOW_HOME/platforms/asap7`. `.ci/run` installs `make`, `python3`, `xvfb` and `patch` when they are missing. The Murphi models need Debian's `rumur`.
 
 Our own checks cover what `signoff` does not (for release 1.2, `make eco-checks` and `make eco-handoff-check` run them on its netlist and views, and `make eco-base-check-broken` and `make eco-masks-broken` show the base check and the mask comparison failing on a changed netlist and a changed GDS): the scan shift simulation through every chain (`make scan-sim`) and the four-state simulation of the control outputs after reset (`make four-state-sim`), both on the final netlist and each shown failing on a broken netlist (`make scan-sim-broken`, `make four-state-sim-broken`); the SLVT share, the core_clk skew budget and the distance of the port cells to their pins, with clock insertion at the registers, the SRAM clock pins and the port registers and the placed cells by class (`make design-targets`, shown failing on a broken copy by `make design-targets-broken`); the hand-off views against the database, the flat block's timing and each other (`make handoff`, shown failing on six broken copies by `make handoff-check-broken`); and the floorplan check above, which also holds the spare cells (`make check-floorplan-broken` shows it failing on a turned SRAM and on an unclocked spare flip-flop). The design is one flat level, so no flat timing across levels is needed.
 
@@ -110,10 +138,11 @@ Our own checks cover what `signoff` does not (for release 1.2, `make eco-checks`
 | `tb/` | testbench, reference model of the barrier rules, SRAM models |
 | `model/` | Murphi models of the barrier protocol and the bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | one Tcl script per stage, driven by `flow/flow.mk`, and the hand-off views |
-| `scripts/` | our own checks |
+| `flow/` | one Tcl script per stage, driven by `flow/flow.mk`, and the hand-off views; `flow/layout.mk` chooses the layout |
+| `flow/compact/` | release 2.0: the outline's figures and the compact layout's own floorplan, global placement and ECO scripts |
+| `scripts/` | our own checks; `scripts/compact/` holds the compact layout's copies of the floorplan check, design targets and view check |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `handoff/` | the committed hand-off views (LEF, early and late Liberty at SS, TT and FF, integration SDC, pin order), generated by `make handoff`; release 1.2's in `handoff/release_1_2`, by `make eco-handoff-record` |
+| `handoff/` | the committed hand-off views (LEF, early and late Liberty at SS, TT and FF, integration SDC, pin order), generated by `make handoff`; release 1.2's in `handoff/release_1_2`, by `make eco-handoff-record`; release 2.0's in `handoff/release_2_0`, by `make handoff-record LAYOUT=compact` |
 | `eco/` | release 1.2: the RTL and bench patches, their fault patches, run 12's checksums, the change list and the ECO stage's scripts |
 | `designs/` | the design description of release 1.2, naming the patched copy |
 | `doc/` | specification, interface, design review, integration notes |
