@@ -371,10 +371,23 @@ input capacitance moves by up to 0.94 fF.
 ``make handoff-check LAYOUT=compact`` holds the views to the flat block at
 every corner.
 
+Release run
+===========
+
+Run 18 is ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on a fresh clone of
+f6e9c1e with an empty build folder, 138 minutes. Release 1.1's flow ran first
+and the compact flow after it. It gave SIGNOFF PASS for ``einbeck_brs`` (29
+checks passed, its final DEF and netlist equal to run 12's checksums),
+``einbeck_brs_eco`` (31) and ``einbeck_brs_compact`` (29), with ``record``
+written for each. The compact layout's final DEF equals run 17's. Of our own
+checks only the compact view check failed, because at that commit it was
+release 1.1's, which wants evenly spread south pins. Commit 8f0d296 gave the
+compact layout its own copy, and ``make handoff-check LAYOUT=compact`` on run
+18's folder at 535b90d passed.
+
 What was not run
 ================
-
-The release run is run 18 (below). The Murphi models were not run again,
+ The Murphi models were not run again,
 because the RTL is release 1.1's. The detailed route of the ceiling outline
 (run 15) was stopped, since the outline was changed on its global route. The
 6- and 7-bank benches do not apply to a layout.

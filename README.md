@@ -10,7 +10,7 @@ The picture is the layout of run 12, cells in grey, spare cells in yellow and po
 
 Release 1.2 is **signed off**, and release 1.1, its base, still builds and signs off unchanged. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit bca1b73 with an empty build folder (run 14) rebuilt release 1.1, checked its final DEF and netlist against run 12's checksums, made the metal-only change of release 1.2 on it and signed off both: SIGNOFF PASS for `einbeck_brs` (29 checks passed, `rebuilt` among them) and for `einbeck_brs_eco` (31 passed, `equiv`, `rtl`, `frozen`, `faults` and `rebuilt` among them), and our own checks passed on both netlists and both sets of views. `signoff run signoff/NAME.toml --release` on run 14's build folder at commit b151325 then gave SIGNOFF PASS for both: `einbeck_brs` 30 checks passed and `einbeck_brs_eco` 32 passed, `rebuilt` (9 of 9) and `record` (25 of 25) among them for each, and `faults` (2 of 2) for release 1.2. `signoff/pending` is empty.
 
-Release 2.0 (`runs/release_2_0.rst`) is release 1.1's RTL and bench in a smaller outline: die 208.224 x 196.02 um (40,816 um2) against release 1.1's 228.312 x 198.72 um (45,370 um2), 4,554 um2 or 10.0% less per slice and 36,433 um2 less per switch die of eight slices. The side zones shrank to the 14 um macro clearance (14.04 um) and the spine by ten rows to 25.86 um, as its cell area needs at the channels' 60% density; the outline is frozen there, and the compact configuration's goal holds `die_area_um2` to at most 40,817 um2. It starts at 63% utilization (62.62%, SRAMs included) where release 1.1 starts at 56%. Function, pins, pin edges and pin order are release 1.1's; the pin coordinates, supply straps (nine per rail) and boundary timing are new, and its views stand in `handoff/release_2_0` ("einbeck-brs integration notes", section Release 2.0). In the working folder (run 17, commit 05f38df) `signoff run signoff/einbeck_brs_compact.toml` passed every check but `record`, which only the release run's `--record` writes, and our own checks passed on its netlist, views and placed database.
+Release 2.0 (`runs/release_2_0.rst`) is release 1.1's RTL and bench in a smaller outline: die 208.224 x 196.02 um (40,816 um2) against release 1.1's 228.312 x 198.72 um (45,370 um2), 4,554 um2 or 10.0% less per slice and 36,433 um2 less per switch die of eight slices. The side zones shrank to the 14 um macro clearance (14.04 um) and the spine by ten rows to 25.86 um, as its cell area needs at the channels' 60% density; the outline is frozen there, and the compact configuration's goal holds `die_area_um2` to at most 40,817 um2. It starts at 63% utilization (62.62%, SRAMs included) where release 1.1 starts at 56%. Function, pins, pin edges and pin order are release 1.1's; the pin coordinates, supply straps (nine per rail) and boundary timing are new, and its views stand in `handoff/release_2_0` ("einbeck-brs integration notes", section Release 2.0). In the working folder (run 17, commit 05f38df) `signoff run signoff/einbeck_brs_compact.toml` passed every check but `record`, which only the release run's `--record` writes. The release run (run 18: `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of f6e9c1e with an empty build folder, 138 minutes) gave SIGNOFF PASS for `einbeck_brs` (29 passed, final DEF and netlist equal to run 12's checksums), `einbeck_brs_eco` (31 passed) and `einbeck_brs_compact` (29 passed), and its compact DEF equals run 17's. Of our own checks in run 18 only release 2.0's view check failed, on release 1.1's rule of evenly spread south pins, which the compact layout's strap-clear tracks cannot meet; at commit 8f0d296 the compact layout got its own copy of that check, and `make handoff-check LAYOUT=compact` on run 18's folder at 535b90d passed. `signoff run --release` on the three configurations was started on run 18's folder at 535b90d but had not finished when the session ended, so release 2.0 is signed off by run 18 without `--release` and the `--release` runs stay to be made.
 
 | release 2.0 | specification | measured, run 17 | release 1.1, run 12 |
 |---|---|---|---|
