@@ -202,14 +202,15 @@ the plan of release 2.0, release 1.1's design in a smaller outline.
        floorplan stage and floorplan check read it from the compact outline's
        figures, and release 1.1's keep 56%.
      - run 17 (``make check-floorplan LAYOUT=compact``: 62.6% against 63%),
-       CI step ``ci-compact``, run 18
+       CI step ``ci-compact``, runs 18 and 19
    * - R20
      - The pending list may hold any row while the compact layout is made, so a
        row could also leave an item of release 1.1 or 1.2 open.
      - medium
      - ``signoff/pending`` names only ``einbeck_brs_compact`` items, and
        ``--release`` on all three configurations allows nothing open.
-     - run 18, ``--release`` on the three configurations
+     - run 19, ``--release`` on the three configurations (run 18 made the
+       same layouts but its folder was not kept for ``--release``)
    * - R21
      - The area target is a ceiling (41,400 um²) that nothing ties to the
        outline once it is frozen, so a later outline could grow back to it
@@ -217,7 +218,7 @@ the plan of release 2.0, release 1.1's design in a smaller outline.
      - medium
      - The compact configuration's goal on ``die_area_um2`` takes the frozen
        outline's die area, and the README states it.
-     - run 17 (``goals``: 40,816 um² against at most 40,817), run 18
+     - run 17 (``goals``: 40,816 um² against at most 40,817), runs 18 and 19
    * - R22
      - Editing release 1.1's stage scripts or own checks for the new outline
        would rebuild release 1.1 and could move the base of release 1.2's ECO.
@@ -228,7 +229,7 @@ the plan of release 2.0, release 1.1's design in a smaller outline.
        scripts are shared. Release 1.1's stage hashes stay as they were, and
        ``make eco-base-check`` holds its final DEF and netlist to their
        checksums after each change to the makefiles or a shared script.
-     - ``make eco-base-check`` on the working folder after each change, run 18
+     - ``make eco-base-check`` on the working folder after each change, runs 18 and 19
    * - R23
      - The compact flow writes where the released ones do. ``make
        power-sources`` would write the compact grid's feed points into the file
@@ -239,7 +240,7 @@ the plan of release 2.0, release 1.1's design in a smaller outline.
        own checks, the run-time Liberty copy and the feed points
        (``signoff/power_sources_compact.toml``, included only by the compact
        configuration) to places of their own.
-     - run 17, run 18
+     - run 17, runs 18 and 19
    * - S1
      - After a short fabric reset, the old access's acknowledge can complete the
        next AHB access, because it arrives after the slave has already loaded

@@ -385,6 +385,23 @@ release 1.1's, which wants evenly spread south pins. Commit 8f0d296 gave the
 compact layout its own copy, and ``make handoff-check LAYOUT=compact`` on run
 18's folder at 535b90d passed.
 
+Run 18's build folder was not kept, so ``--release`` could not be run on it,
+and the release run was made again. Run 19 is ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` on a fresh clone of 805ab5a with an empty build folder,
+272 minutes: the compact layout's detailed route ran beside release 1.2's
+sign-off and took 116 minutes of it. It gave SIGNOFF PASS for ``einbeck_brs``
+(29 checks passed, its final DEF and netlist equal to run 12's checksums),
+``einbeck_brs_eco`` (31) and ``einbeck_brs_compact`` (29). ``runs/signoff.csv``
+was written again and equals run 18's, and the rebuilt hand-off views of the
+three releases equal the committed ones, release 2.0's from run 17. All our own
+checks passed: scan shift through the nine chains, the four-state simulation,
+design targets and the view check on each of the three netlists and sets of
+views, and the compact floorplan check (62.6% against 63%, no south pin under
+an M7 strap). Then ``signoff run signoff/NAME.toml --release`` on run 19's
+folder at the same commit gave SIGNOFF PASS for ``einbeck_brs`` (30 checks passed, ``rebuilt`` 9 of 9 and ``record`` 25 of 25 among them),
+``einbeck_brs_eco`` (32 passed, ``faults`` 2 of 2 among them) and ``einbeck_brs_compact`` (30 passed, ``rebuilt`` 9 of 9, ``record`` 25 of 25 and ``goals`` 6 of 6 among them).
+Their check lines are in ``runs/release_2_0_release_run.txt``.
+
 What was not run
 ================
  The Murphi models were not run again,

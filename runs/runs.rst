@@ -223,3 +223,14 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - 6,969 (2.0)
      - 43,808 placed (2.0)
      - `Release 2.0 <release_2_0.rst>`_
+   * - 19
+     - RTL of c278988 (releases 1.1 and 2.0) and release 1.2's patch
+     - release run again: ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at 805ab5a, three releases, then ``--release`` on the three configurations; the record and every view equal run 18's
+     - +7.9 (2.0)
+     - 0
+     - +1.9 (2.0)
+     - 0
+     - 0
+     - 6,969 (2.0)
+     - 43,808 placed (2.0)
+     - `Release 2.0 <release_2_0.rst>`_

@@ -10,7 +10,7 @@ The picture is the layout of run 12, cells in grey, spare cells in yellow and po
 
 Release 1.2 is **signed off**, and release 1.1, its base, still builds and signs off unchanged. `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit bca1b73 with an empty build folder (run 14) rebuilt release 1.1, checked its final DEF and netlist against run 12's checksums, made the metal-only change of release 1.2 on it and signed off both: SIGNOFF PASS for `einbeck_brs` (29 checks passed, `rebuilt` among them) and for `einbeck_brs_eco` (31 passed, `equiv`, `rtl`, `frozen`, `faults` and `rebuilt` among them), and our own checks passed on both netlists and both sets of views. `signoff run signoff/NAME.toml --release` on run 14's build folder at commit b151325 then gave SIGNOFF PASS for both: `einbeck_brs` 30 checks passed and `einbeck_brs_eco` 32 passed, `rebuilt` (9 of 9) and `record` (25 of 25) among them for each, and `faults` (2 of 2) for release 1.2. `signoff/pending` is empty.
 
-Release 2.0 (`runs/release_2_0.rst`) is release 1.1's RTL and bench in a smaller outline: die 208.224 x 196.02 um (40,816 um2) against release 1.1's 228.312 x 198.72 um (45,370 um2), 4,554 um2 or 10.0% less per slice and 36,433 um2 less per switch die of eight slices. The side zones shrank to the 14 um macro clearance (14.04 um) and the spine by ten rows to 25.86 um, as its cell area needs at the channels' 60% density; the outline is frozen there, and the compact configuration's goal holds `die_area_um2` to at most 40,817 um2. It starts at 63% utilization (62.62%, SRAMs included) where release 1.1 starts at 56%. Function, pins, pin edges and pin order are release 1.1's; the pin coordinates, supply straps (nine per rail) and boundary timing are new, and its views stand in `handoff/release_2_0` ("einbeck-brs integration notes", section Release 2.0). In the working folder (run 17, commit 05f38df) `signoff run signoff/einbeck_brs_compact.toml` passed every check but `record`, which only the release run's `--record` writes. The release run (run 18: `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of f6e9c1e with an empty build folder, 138 minutes) gave SIGNOFF PASS for `einbeck_brs` (29 passed, final DEF and netlist equal to run 12's checksums), `einbeck_brs_eco` (31 passed) and `einbeck_brs_compact` (29 passed), and its compact DEF equals run 17's. Of our own checks in run 18 only release 2.0's view check failed, on release 1.1's rule of evenly spread south pins, which the compact layout's strap-clear tracks cannot meet; at commit 8f0d296 the compact layout got its own copy of that check, and `make handoff-check LAYOUT=compact` on run 18's folder at 535b90d passed. `signoff run --release` on the three configurations was started on run 18's folder at 535b90d but had not finished when the session ended, so release 2.0 is signed off by run 18 without `--release` and the `--release` runs stay to be made.
+Release 2.0 (`runs/release_2_0.rst`) is **signed off**. It is release 1.1's RTL and bench in a smaller outline: die 208.224 x 196.02 um (40,816 um2) against release 1.1's 228.312 x 198.72 um (45,370 um2), 4,554 um2 or 10.0% less per slice and 36,433 um2 less per switch die of eight slices. The side zones shrank to the 14 um macro clearance (14.04 um) and the spine by ten rows to 25.86 um, as its cell area needs at the channels' 60% density; the outline is frozen there, and the compact configuration's goal holds `die_area_um2` to at most 40,817 um2. It starts at 63% utilization (62.62%, SRAMs included) where release 1.1 starts at 56%. Function, pins, pin edges and pin order are release 1.1's; the pin coordinates, supply straps (nine per rail) and boundary timing are new, and its views stand in `handoff/release_2_0` ("einbeck-brs integration notes", section Release 2.0). In the working folder (run 17, commit 05f38df) `signoff run signoff/einbeck_brs_compact.toml` passed every check but `record`, which only the release run's `--record` writes. A first release run (run 18, at f6e9c1e, 138 minutes) gave SIGNOFF PASS for all three configurations, but its build folder was not kept for `--release`, so the release run was made again. Run 19 is `make signoff THREADS=12 SIGNOFF_ARGS=--record` on a fresh clone of commit 805ab5a with an empty build folder (272 minutes, of which the compact layout's detailed route took 116 beside release 1.2's sign-off): SIGNOFF PASS for `einbeck_brs` (29 checks passed, final DEF and netlist equal to run 12's checksums), `einbeck_brs_eco` (31 passed) and `einbeck_brs_compact` (29 passed), `runs/signoff.csv` written again unchanged from run 18's, the rebuilt views of all three releases equal to the committed ones, and every one of our own checks passing on the three netlists and sets of views, the compact floorplan check among them. `signoff run signoff/NAME.toml --release` on run 19's build folder at the same commit then gave SIGNOFF PASS for `einbeck_brs` (30 checks passed, `rebuilt` 9 of 9 and `record` 25 of 25 among them), `einbeck_brs_eco` (32 passed, `faults` 2 of 2 among them) and `einbeck_brs_compact` (30 passed, `rebuilt` 9 of 9, `record` 25 of 25 and `goals` 6 of 6 among them). `signoff/pending` is empty.
 
 | release 2.0 | specification | measured, run 17 | release 1.1, run 12 |
 |---|---|---|---|
@@ -97,7 +97,7 @@ The outline did not move. The new netlist fills 56.05% of the frozen core, and 5
 - In release 1.2, the clock-to-output arcs of `rel_msg[103]` and `rel_msg[12]` are up to 27.8 and 20.9 ps later at SS than in release 1.1, from the new wires that run beside their nets, and hold at SS moved from 10.3 to 7.9 ps on a path from `scan_in[1]` that the change does not touch, for a cause not traced.
 - A thirteenth credit that arrives in the same cycle as a message, with the counter at 12, must not set the flag. Dropping `~sending` from the overflow condition is not caught by the patched bench, nor by release 1.1's for the ninth credit, because the bench decides the expected flag when it drives the pulse.
 - The patched bench checks the revision at the start of every run, so on release 1.1's RTL every run fails there first and the credit checks are not reached; the credits fault shows those checks on their own.
-- Release 2.0 keeps thin hold margins (+1.9 ps at FF on bank 6's stage-3 to stage-4 registers, +4.6 ps at SS from `scan_in[4]`), and its farthest port cell stands 5.0 um from its pin, at the limit of the boundary rule.
+- Release 2.0 keeps thin hold margins (+1.9 ps at FF on bank 6's stage-3 to stage-4 registers, +4.6 ps at SS from `scan_in[4]`), and its farthest port cell stands 5.0 um from its pin, at the limit of the boundary rule. Release 1.1's +0.4 ps at FF is thinner still. A top that times the block flat among its neighbours can read hold inside it some picoseconds worse than the block alone; the block has not been timed inside a top here, so these margins are only the block's own.
 - Release 2.0's worst IR point lies in the west zone (2.34% on VDD at x = 10.7 um), which is 14.4 um from the first VDD strap with feed points; the grid keeps release 1.1's pattern relative to the bank units, so the narrower zone lost the strap it had.
 - The compact layout's own scripts are copies of release 1.1's with their outline figures read from `flow/compact/outline.tcl` (floorplan, global placement, ECO, floorplan check, design targets, view check). A fix to one copy must be carried to the other by hand, because release 1.1's stay as they are.
 - `flow/route_layers.tcl` says that M2 and M3 are derated harder at global route, but it holds no command, so the global router works at 0% adjustment in every layout (its log shows `GRT-0022 Global adjustment: 0%`). It is part of release 1.1's frozen route stage and stays as it is; the figures in the run records are those of the flow as it runs.
