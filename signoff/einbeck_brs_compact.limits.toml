@@ -1,5 +1,5 @@
 # einbeck-brs, barrier reduction slice, compact outline (area derivative of release 1.1): the
-# specification's limits, the same as the block's; the smaller outline is the variant's own goal.
+# specification's limits, the same as the block's, with release 2.0's frozen outline.
 kind = "block"
 kit = "asap7"
 cells = 100000                 # twice the planned 50,000 standard cells, a ceiling
@@ -93,7 +93,7 @@ figure = "status_latency_spread_cycles"
 value = "bench_status_latency_max_cycles - bench_status_latency_min_cycles"
 max = 0
 
-# Release 1.1's outline, frozen at RTL freeze (die 228.31 x 198.72 um), as an upper bound
+# Release 2.0's outline, frozen for its release (die 208.224 x 196.02 um, 40,816.07 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 45371
+max = 40817
