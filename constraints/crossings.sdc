@@ -23,8 +23,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_ahb_slave.h
 # Holding registers: stable whenever the core samples them, so no hold relation exists
 set_false_path -hold -from [get_cells {u_ahb_slave.hold_group* u_ahb_slave.hold_register* u_ahb_slave.hold_write_reg u_ahb_slave.hold_data*}] -to [get_clocks core_clk]
 
-# Read data, held by the core while acknowledge is high and taken by hclk after the
+# Read data, loaded only at the core edge where acknowledge rises and taken by hclk after the
 # acknowledge synchronizer: bounded to one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_port.read_data*] -to [get_clocks hclk]
-# Read data: stable whenever hclk samples it, so no hold relation exists
+# Read data: no reset clears it, so it holds from that edge until the next access's, also through
+# a core reset that cuts the handshake, and is stable whenever hclk samples it, so no hold relation exists
 set_false_path -hold -from [get_cells u_config_port.read_data*] -to [get_clocks hclk]

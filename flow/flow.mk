@@ -22,14 +22,14 @@ OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 # the layout and its synthesis script, and the speed grade's variant) enter the first hash, so
 # that a change to any of them runs every stage again.
 FLOW_VALUES := top=$(FLOW_TOP) threads=$(FLOW_THREADS) period=$(CLOCK_PERIOD_PS) constraints=$(FLOW_CONSTRAINTS) \
-               layout=$(LAYOUT) synth=$(LAYOUT_SYNTH) rtl=$(RTL_FILES) $(LAYOUT_VALUES)
+               layout=$(LAYOUT) synth=$(LAYOUT_SYNTH) rtl=$(LAYOUT_RTL) $(LAYOUT_VALUES)
 flow_hash = $(shell cat $(2) | sha256sum | cut -c1-32 | sed 's/^/$(1) /' | sha256sum | cut -c1-32)
 # The kit's Liberty at SS and FF in three flavours; its second FF view of the RVT simple
 # cells (250407) is left out so that each corner has one view of every cell
 FLOW_KIT_LIBS := $(foreach lib,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SF][SF]_nldm_2*.lib*),$(if $(findstring 250407,$(lib)),,$(lib))) \
                  $(addprefix $(FLOW_PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib)
 HASH_lib := $(shell echo $(FLOW_KIT_LIBS) $(FLOW_VALUES) | sha256sum | cut -c1-32)
-HASH_synth := $(call flow_hash,$(HASH_lib),$(LAYOUT_SYNTH) $(RTL_FILES))
+HASH_synth := $(call flow_hash,$(HASH_lib),$(LAYOUT_SYNTH) $(LAYOUT_RTL_HASHED))
 HASH_floorplan := $(call flow_hash,$(HASH_synth),$(LAYOUT_FLOORPLAN) $(LAYOUT_OUTLINE) flow/libraries.tcl)
 HASH_pdn := $(call flow_hash,$(HASH_floorplan),flow/pdn.tcl)
 HASH_scan := $(call flow_hash,$(HASH_pdn),flow/scan.tcl)
@@ -70,7 +70,7 @@ define flow_stage
 endef
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash | $(FLOW_LIB)/done $(LAYOUT_SRC_DONE)
-	$(call flow_stage,synth,RTL_FILES="$(RTL_FILES)" yosys -c $(LAYOUT_SYNTH))
+	$(call flow_stage,synth,RTL_FILES="$(LAYOUT_RTL)" yosys -c $(LAYOUT_SYNTH))
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash | $(FLOW_BUILD)/synth.v $(LAYOUT_SRC_DONE)
 	$(call flow_stage,floorplan,$(OPENROAD) $(LAYOUT_FLOORPLAN))

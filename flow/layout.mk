@@ -1,5 +1,6 @@
-# Layout to build: release 1.1's outline (base), release 2.0's smaller one (compact), or
-# release 3.0, the 1.25 GHz speed grade in release 2.0's outline (fast).
+# Layout to build: release 1.1's outline (base), release 1.2 in the same outline
+# (release_1_2), release 2.0's smaller one (compact), or release 3.0, the 1.25 GHz speed grade
+# in release 2.0's outline (fast).
 # Release 1.1's stage scripts and own checks are frozen as the base of release 1.2's ECO, so
 # the compact layout takes scripts of its own wherever the outline enters, with its figures in
 # flow/compact/outline.tcl, and writes every output under build/compact. The speed grade runs
@@ -16,6 +17,9 @@ LAYOUT_RUN :=
 LAYOUT_SRC_DONE :=
 LAYOUT_SRC_PREFIX :=
 LAYOUT_VALUES :=
+# RTL that synthesis reads, and the files whose content enters its hash
+LAYOUT_RTL = $(RTL_FILES)
+LAYOUT_RTL_HASHED = $(RTL_FILES)
 
 ifeq ($(LAYOUT),base)
 LAYOUT_BUILD := build
@@ -29,6 +33,30 @@ LAYOUT_CHECK_HANDOFF := scripts/check_handoff.py
 LAYOUT_POWER_SOURCES := signoff/power_sources.toml
 LAYOUT_HANDOFF := handoff
 SIGNOFF_CONFIG := signoff/einbeck_brs.toml
+else ifeq ($(LAYOUT),release_1_2)
+# Release 1.2: release 1.1's outline, scripts and checks on its own RTL, a copy of the
+# repository's with eco/rtl.patch applied (12 release credits, revision 1 in STATUS)
+LAYOUT_BUILD := build/release_1_2
+LAYOUT_SRC_DONE := $(LAYOUT_BUILD)/src/done
+LAYOUT_RTL = $(addprefix $(LAYOUT_BUILD)/src/,$(RTL_FILES))
+LAYOUT_RTL_HASHED = $(RTL_FILES) eco/rtl.patch
+LAYOUT_OUTLINE :=
+LAYOUT_FLOORPLAN := flow/floorplan.tcl
+LAYOUT_GLOBAL_PLACE := flow/global_place.tcl
+LAYOUT_ECO := flow/eco.tcl
+LAYOUT_CHECK_FLOORPLAN := scripts/check_floorplan.tcl
+LAYOUT_DESIGN_TARGETS := scripts/design_targets.tcl
+LAYOUT_CHECK_HANDOFF := scripts/check_handoff.py
+LAYOUT_POWER_SOURCES := signoff/power_sources.toml
+LAYOUT_HANDOFF := handoff/release_1_2
+SIGNOFF_CONFIG := signoff/einbeck_brs_eco.toml
+HASH_src := $(shell cat $(RTL_FILES) eco/rtl.patch | sha256sum | cut -c1-32)
+$(LAYOUT_SRC_DONE): FORCE
+	@mkdir -p $(LAYOUT_BUILD)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(HASH_src)" ]; then \
+	  rm -rf $(LAYOUT_BUILD)/src && mkdir -p $(LAYOUT_BUILD)/src && cp -r rtl $(LAYOUT_BUILD)/src/ && \
+	  patch -d $(LAYOUT_BUILD)/src -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch && echo '$(HASH_src)' > $@; \
+	fi
 else ifeq ($(LAYOUT),compact)
 LAYOUT_BUILD := build/compact
 LAYOUT_OUTLINE := flow/compact/outline.tcl
@@ -69,7 +97,7 @@ $(LAYOUT_SRC_DONE): FORCE
 	  flow/fast/sources.sh $(LAYOUT_SRC) $(CLOCK_PERIOD_PS) && echo '$(HASH_src)' > $@; \
 	fi
 else
-$(error LAYOUT must be base, compact or fast, not $(LAYOUT))
+$(error LAYOUT must be base, release_1_2, compact or fast, not $(LAYOUT))
 endif
 
 FLOW_BUILD ?= $(LAYOUT_BUILD)/flow

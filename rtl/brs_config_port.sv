@@ -2,7 +2,10 @@
 // core's own reset and outside the clear sweep, captures the fabric's holding
 // registers. MASK_LO writes and STATUS are served here; every other register
 // takes one bank turn as a fifth requester at the crossbar. The acknowledge
-// stays high, with the read data held, until the request falls.
+// stays high, with the read data held, until the request falls. The read data
+// changes only at the edge where the acknowledge rises and is kept through a
+// core reset, so an acknowledge that the fabric side still sees after the
+// reset carries the register's value.
 module brs_config_port #(
   parameter int BANKS = 8
 ) (
@@ -98,7 +101,6 @@ module brs_config_port #(
       config_valid <= 1'b0;
       clear_error <= 4'd0;
       config_mask_low <= 32'd0;
-      read_data <= 32'd0;
     end else begin
       clear_error <= 4'd0;
       case (state)

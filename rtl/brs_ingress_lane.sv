@@ -77,9 +77,11 @@ module brs_ingress_lane #(
     end
   end
 
-  // The port closes from the reset port stage, one cycle ahead of the lane
+  // The port closes from the reset port stage, one cycle ahead of the lane,
+  // and stays closed while the lane's own reset clears lane_open, so that a
+  // reset of one edge cannot reopen it before the clear sweep starts
   always_ff @(posedge clk) begin
-    if (reset_port) begin
+    if (reset_port || reset) begin
       arr_ready <= 1'b0;
     end else begin
       arr_ready <= lane_open & ~full_next;

@@ -53,7 +53,7 @@ reason = "request, acknowledge and core ready are levels of the four-phase hands
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.hold_group*", "u_ahb_slave.hold_register*", "u_ahb_slave.hold_write_reg", "u_ahb_slave.hold_data*", "u_config_port.read_data*"]
-reason = "holding registers and read data stand still from before the request (or acknowledge) rises until after it is seen through its synchronizer"
+reason = "holding registers and read data stand still from before the request (or acknowledge) rises until after it is seen through its synchronizer. The read data is loaded only where the acknowledge rises and no reset clears it, so a core reset that cuts the handshake leaves it standing"
 
 [[crossing]]
 scheme = "static"
