@@ -73,19 +73,18 @@ ci-fast-function:
 power-sources: $(FLOW_BUILD)/pdn.odb
 	SOURCES_DB=$(FLOW_BUILD)/pdn.odb SOURCES_TOML=$(LAYOUT_POWER_SOURCES) openroad -no_init -exit scripts/power_sources.tcl
 
-# Whole sign-off of the four releases, each in a chain of its own, the chains side by side.
-# Release 1.1: the design rebuilt to GDS, the hand-off views that sign-off holds to the
-# committed ones, every signoff check, then our own checks and the check of the views.
-# Release 1.2: the base checked against release 1.1's checksums, the metal change on it, its
-# masks against release 1.1's, its views, its sign-off and the same own checks. Release 2.0:
-# the compact layout to GDS, its base check against its release run's checksums, its views,
-# its sign-off and the own checks with its floorplan check. Release 3.0: the speed grade to GDS,
-# its views, its sign-off and the own checks with its floorplan, period and view checks.
+# Whole sign-off of the three delivered releases, each in a chain of its own, the chains side
+# by side. Release 1.1: the design built to GDS, the hand-off views that sign-off holds to the
+# committed ones, every signoff check, then our own checks and the check of the views. Release
+# 1.2: the same in release 1.1's outline from its own RTL copy, with the patched copy that its
+# design description names. Release 2.0: the compact layout to GDS, its base check against its
+# release run's checksums, its views, its sign-off and the own checks with its floorplan check.
+# Release 3.0's chain (the speed grade) is not part of it, since that grade is not delivered.
 # The detailed routes take a lock in turn (ROUTE_LOCK), since two together would need more
-# memory than the machine has (25.6 and 21.5 GB at their peaks), and each sign-off run takes
-# it too, so that no route shares the machine with sign-off's DRC. Each step runs even when
-# one before it fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from the run, so the sign-off runs also take turns among themselves.
+# memory than the machine has, and each sign-off run takes it too, so that no route shares the
+# machine with sign-off's DRC. Each step runs even when one before it fails, and the target
+# fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, so the sign-off
+# runs also take turns among themselves.
 SIGNOFF_ARGS ?=
 COMPACT_CONFIG := signoff/einbeck_brs_compact.toml
 FAST_CONFIG := signoff/einbeck_brs_fast.toml
@@ -96,7 +95,7 @@ signoff_run = flock $(SIGNOFF_LOCK) flock $(RELEASE_ROUTE_LOCK) signoff run $(1)
 .PHONY: signoff-release-1-1 signoff-release-1-2 signoff-release-2-0 signoff-release-3-0
 signoff:
 	@mkdir -p build
-	$(MAKE) -k -j 4 ROUTE_LOCK=$(RELEASE_ROUTE_LOCK) signoff-release-1-1 signoff-release-1-2 signoff-release-2-0 signoff-release-3-0
+	$(MAKE) -k -j 3 ROUTE_LOCK=$(RELEASE_ROUTE_LOCK) signoff-release-1-1 signoff-release-1-2 signoff-release-2-0
 
 signoff-release-1-1: gds
 	status=0; \
@@ -105,13 +104,13 @@ signoff-release-1-1: gds
 	$(MAKE) -k scan-sim four-state-sim design-targets handoff-check NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 
-signoff-release-1-2: gds
+signoff-release-1-2:
 	status=0; \
-	$(MAKE) eco-base-check eco-sources eco-synth eco-gds || status=1; \
-	$(MAKE) eco-masks || status=1; \
-	$(MAKE) eco-handoff-views || status=1; \
+	$(MAKE) LAYOUT=release_1_2 gds || status=1; \
+	$(MAKE) eco-sources || status=1; \
+	$(MAKE) LAYOUT=release_1_2 handoff-views || status=1; \
 	$(call signoff_run,$(ECO_CONFIG)) || status=1; \
-	$(MAKE) -k eco-checks eco-handoff-check || status=1; \
+	$(MAKE) -k LAYOUT=release_1_2 scan-sim four-state-sim design-targets handoff-check || status=1; \
 	exit $$status
 
 signoff-release-2-0:

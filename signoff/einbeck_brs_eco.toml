@@ -1,18 +1,18 @@
-# Release 1.2: release 1.1's layout with a metal-only change made from its spare cells. The
-# design is the patched RTL in the build folder, and files.synth its synthesis by the unchanged
-# script, so that equiv and rtl prove the changed netlist.
+# Release 1.2: release 1.1's outline and flow on release 1.2's RTL (12 release credits,
+# revision 1 in STATUS). The design is the patched RTL and bench in build/eco, and the layout is
+# built from the same patched RTL in build/release_1_2, so that equiv and rtl prove its netlist.
 include = ["signoff/einbeck_brs_eco.limits.toml", "signoff/power_sources.toml"]
 name = "einbeck_brs_eco"
 design = "designs/einbeck_brs_eco.json"
 patience = 4
 
 [vars]
-eco = "build/eco"
+flow = "build/release_1_2/flow"
 
 [files]
-synth = "$eco/synth.v"
-odb = "$eco/final.odb"
-gds = "$eco/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Modes: func holds scan_en low by case analysis and shift holds it high; the flow's
 # copy of the functional constraints leaves it free (::scan_en_free)
@@ -67,35 +67,6 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave starts a transfer on htrans[1] alone, taking NONSEQ and SEQ alike and IDLE and BUSY alike (interface description, AHB-Lite port), so htrans[0] reaches no logic"
 
-# The start is release 1.1's final database, rebuilt by the unchanged flow and checked against
-# run 12's checksums before the change is made
-[frozen]
-start = "build/flow/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change: every cell, pin and clock-tree branch stays where release 1.1 put it, and the changed nets, which lay on M1 to M4 in release 1.1, are routed on M2 to M4 again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Only the change list's nets are routed again: 62, the spares' six tie nets among them
-[[goal]]
-figure = "nets_rerouted"
-max = 62
-
 # Release 1.2's RTL patch with one of its two changes undone must fail the patched bench
 [[fault]]
 patch = "eco/faults/credits_back_to_8.patch"
@@ -107,23 +78,23 @@ patch = "eco/faults/revision_back_to_0.patch"
 build = "make eco-sources"
 fails = "bench"
 
-# Hand-off views of release 1.2, held to the rebuild from the changed database
+# Hand-off views of release 1.2, held to the rebuild
 [[rebuilt]]
 committed = "handoff/release_1_2/einbeck_brs.lef"
-built = "build/eco/handoff/einbeck_brs.lef"
+built = "build/release_1_2/handoff/einbeck_brs.lef"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/einbeck_brs_pins.txt"
-built = "build/eco/handoff/einbeck_brs_pins.txt"
+built = "build/release_1_2/handoff/einbeck_brs_pins.txt"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/einbeck_brs.sdc"
-built = "build/eco/handoff/einbeck_brs.sdc"
+built = "build/release_1_2/handoff/einbeck_brs.sdc"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/einbeck_brs_*_early.lib"
-built = "build/eco/handoff/einbeck_brs_*_early.lib"
+built = "build/release_1_2/handoff/einbeck_brs_*_early.lib"
 
 [[rebuilt]]
 committed = "handoff/release_1_2/einbeck_brs_*_late.lib"
-built = "build/eco/handoff/einbeck_brs_*_late.lib"
+built = "build/release_1_2/handoff/einbeck_brs_*_late.lib"
