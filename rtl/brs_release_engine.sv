@@ -82,26 +82,27 @@ module brs_release_engine #(
     rel_msg <= message;
   end
 
-  // Credits. The downstream is reset with core_rst_n, so after a reset it
-  // holds at most the message sampled at E, which only a reset of one edge
-  // lets through. At the last regional reset edge, E+1, rel_valid_sampled
-  // still shows that message, so its place is left out of the count. The
-  // returned credit loads on every edge, so a credit sampled at E+1 counts.
+  // Credits. The downstream is reset with core_rst_n, so it drops every
+  // message but one sampled at the first edge after the reset (E), which it
+  // takes after a reset of one edge. The register below holds rel_valid as
+  // the downstream sampled it at the previous edge; at the last regional
+  // reset edge, E+1, that is the message at E, whose place is still taken.
   logic overflow;
   logic rel_valid_sampled;
 
   always_ff @(posedge clk) begin
     rel_valid_sampled <= rel_valid;
-    credit_returned <= rel_credit;
   end
 
   assign overflow = credit_returned & ~sending & (credits == CREDIT_WIDTH'(RELEASE_CREDITS));
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      credit_returned <= 1'b0;
       credits <= CREDIT_WIDTH'(RELEASE_CREDITS) - CREDIT_WIDTH'(rel_valid_sampled);
       credit_error <= 1'b0;
     end else begin
+      credit_returned <= rel_credit;
       if (~overflow) begin
         credits <= credits + CREDIT_WIDTH'(credit_returned) - CREDIT_WIDTH'(sending);
       end
