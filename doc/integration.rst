@@ -160,7 +160,8 @@ Clocks
 
 The two clocks are asynchronous to each other. The block crosses between them
 only through its own handshake synchronizers (see "einbeck-brs specification",
-section Clocks), so the top needs no phase or frequency relation between them.
+section Clocks). ``core_clk`` may run at any period from 909 ps to 2.5 ns and
+``hclk`` at 2 ns or slower, with no phase relation between them.
 No clock is divided or generated inside. The block's constraints allow 30 ps
 setup and 8 ps hold uncertainty on each clock, and the jitter of the top's
 clocks must fit within them.
@@ -417,26 +418,36 @@ low and E the first at which it is sampled high again.
    * - edges
      - seen at the ports
    * - up to R+1
-     - Arrivals can still be accepted and messages still sent. Arrivals
-       accepted at R-5 or later get no status, so the ingress crossbar must not
-       wait for them.
-   * - from R+1
+     - Arrivals can still be accepted and messages still sent. An arrival
+       gets a status only if that status is sampled by R+1, which without a
+       wait for its bank means accepted at R-6 or earlier. The ingress crossbar
+       must not wait for any other.
+   * - R+1 to E+1
      - Returned credits are ignored.
    * - from R+2
      - ``arr_ready``, ``rsp_valid`` and ``rel_valid`` low. Completions not yet
        sent are lost.
+   * - from E+2
+     - Returned credits are counted again.
    * - E+259
      - ``arr_ready`` high on all four lanes, as at start-up
 
+``arr_ready`` stays low from R+2 through E+258, also after a reset of one edge.
 A core reset leaves every group disabled, with empty slots and epoch 0. The
 masks are kept, so a STATE write alone can enable a group again with its old
-mask. Every engine restarts with ``RELEASE_CREDITS`` credits (8 in release 1.1,
-12 in release 1.2), the credit error flags are clear and the staged MASK_LO is
-zero. The downstream must be reset with ``core_rst_n`` and must return no credit
-for a message sent before the reset. While the core is in reset or clearing its
+mask. The credit error flags are clear and the staged MASK_LO is zero.
+
+The downstream must be reset with ``core_rst_n``, so that it drops every message
+sampled before E and returns no credit for them. After a reset of one edge (E =
+R+1) a message can still be sampled at E, and the downstream keeps it. Every
+engine restarts with ``RELEASE_CREDITS`` credits (8 in release 1.1, 12 in
+release 1.2), less one if its ``rel_valid`` was sampled high at E. The
+downstream must return that message's credit at E+2 or later. A credit sampled
+at E+1 is ignored, and the engine would then stay one credit short until the
+next reset. While the core is in reset or clearing its
 state, every AHB access that needs the core ends in ERROR, STATUS included. An
 access in progress when ``core_rst_n`` falls ends in ERROR unless the core
-answered first.
+answered first, and then a read ends OKAY with the register's value.
 
 Fabric reset alone. It returns the AHB slave to idle and touches no arrival,
 status, queue or message. While ``hresetn`` is low the slave shows
@@ -468,7 +479,8 @@ must return each credit within five cycles of taking its message in release 1.1
 and within nine cycles in release 1.2. A downstream of another depth needs a
 release of the block built for it. A credit beyond the count sets that engine's
 sticky error flag in STATUS. The downstream must be reset with ``core_rst_n``,
-because a core reset restarts every engine with full credits.
+because a core reset restarts every engine with full credits, less a message
+kept over a reset of one edge (see Resets).
 
 Release 1.2
 ===========
@@ -651,7 +663,8 @@ the number of banks (8) and STATUS[15:12] the metal revision (see
 signals and takes word transfers only. ``htrans[0]`` is not used, since NONSEQ
 and SEQ are taken alike. Every taken transfer has at least one wait state.
 Every access that reaches the group state inserts wait states while it crosses
-to the core clock, at most 20 outside resets.
+to the core clock, outside resets at most 20 with ``core_clk`` at 909 ps and
+``hclk`` at 2 ns, and at most 32 with ``core_clk`` at 2.5 ns.
 
 Power
 =====

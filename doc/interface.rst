@@ -268,7 +268,7 @@ A message is sent by one cycle of ``rel_valid`` high, and an engine sends at
 most one message per cycle. There is no ready. The downstream returns one credit
 per cycle of ``rel_credit`` high. Each engine starts with ``RELEASE_CREDITS``
 credits, spends one per message and sends nothing while it has none. A credit
-returned in the same cycle as a message is counted with it.
+pulse sampled at edge j is counted together with a message sampled at edge j+2.
 
 An engine keeps one message per cycle when the credit for a message sampled at
 edge n is sampled by the edge given below. A credit that would take the count
@@ -317,7 +317,11 @@ low and ``hresp`` OKAY, because ``hreadyout`` comes from a register.
   is served by the core, STATUS and MASK_LO writes included. An ERROR is one
   cycle with ``hresp`` high and ``hreadyout`` low and one with both high.
 * Every other transfer is handed to the core and inserts wait states until the
-  core has answered. Outside resets it has at most 20 wait states. It ends with
+  core has answered. Outside resets it has at most 20 wait states with
+  ``core_clk`` at 909 ps and ``hclk`` at 2 ns. A slower core clock adds its
+  share of the 14 core cycles that one access can spend in the core, so at
+  ``core_clk`` 2.5 ns, the slowest that the integration notes allow, the limit
+  is 32 wait states. It ends with
   one cycle of ``hreadyout`` high and ``hresp`` low, and a read's data is on
   ``hrdata`` in that cycle.
 
@@ -376,7 +380,7 @@ to 7 shift on ``core_clk`` and chain 8 on ``hclk``. Every scan flop passes on
 its inverted output, so each stage inverts and a chain of odd length shifts out
 the complement of its input. While ``scan_en`` is high every clock gate is open
 and no SRAM is enabled. Chain lengths and order are fixed by the flow after
-placement.
+placement. A scan shift leaves the masks undefined, as at power-up.
 
 Reset behaviour
 ===============
@@ -395,23 +399,32 @@ the first edge at which it is sampled high again.
    * - edges
      - seen at the ports
    * - up to R+1
-     - Arrivals can still be accepted and messages still sent. Arrivals
-       accepted at R-5 or later get no status.
-   * - from R+1
+     - Arrivals can still be accepted and messages still sent. An arrival
+       gets a status only if that status is sampled by R+1, which without a
+       wait for its bank means accepted at R-6 or earlier.
+   * - R+1 to E+1
      - Returned credits are ignored.
    * - from R+2
      - ``arr_ready``, ``rsp_valid`` and ``rel_valid`` sampled low. Completions
        not yet sent are lost.
+   * - from E+2
+     - Returned credits are counted again.
    * - E+259
      - ``arr_ready`` sampled high on all four lanes for the first time, and an
        arrival offered then is accepted
 
-After a core reset every group is disabled with empty slots and epoch 0, and an
-arrival to it is answered NON_MEMBER until a MASK_HI or STATE write enables it.
-Masks are kept. Every engine has ``RELEASE_CREDITS`` credits, the credit error
-flags are clear and the staged MASK_LO is zero. The downstream must be reset
-with ``core_rst_n`` and must return no credit for a message sent before the
-reset.
+``arr_ready`` stays low from R+2 through E+258 whatever the length of the
+reset, one edge included. After a core reset every group is disabled with empty
+slots and epoch 0, and an arrival to it is answered NON_MEMBER until a MASK_HI
+or STATE write enables it. Masks are kept, the credit error flags are clear and
+the staged MASK_LO is zero.
+
+The downstream must be reset with ``core_rst_n``. It then drops every message
+sampled before E, and returns no credit for them. A message can be sampled at E
+only after a reset of one edge (E = R+1), and the downstream keeps it. Each
+engine therefore has ``RELEASE_CREDITS`` credits after the reset, less one if
+its ``rel_valid`` was sampled high at E. The downstream must return that
+message's credit at E+2 or later, since one sampled at E+1 is ignored.
 
 Fabric reset. Let F be the first edge at which ``hresetn`` is sampled high after
 a reset.
@@ -465,7 +478,9 @@ Where requests meet
    * - two engines on one completion
      - Each engine sends its own message, possibly in the same cycle, and
        neither waits for the other. A bank's next completion goes out on an
-       engine only after every engine has sent or skipped the current one.
+       engine only after every engine has sent or skipped the current one. Its
+       first message can be sampled one edge after the last message of the
+       completion before it.
    * - release credits at zero
      - The engine sends nothing until a credit returns, and nothing is lost.
        Its completions wait in their banks' queues, a bank whose queue entries
@@ -481,17 +496,20 @@ Where requests meet
      - Ignored.
    * - core access in progress when ``hresetn`` falls
      - No response. The access may or may not be carried out. A write reaches
-       its group entirely or not at all, before any later access.
+       its group entirely or not at all, before any later access. For its order
+       against an arrival to the same group, F+16 counts as its end.
    * - first access after a fabric reset
      - Taken at F. An access needing the core is handed over at F+16 at the
        earliest and ends OKAY within 36 wait states if the core is ready then,
-       or in ERROR if it is not. IDLE and the ERROR cases of size, alignment and
+       or in ERROR if it is not. An access taken later, up to F+16, ends by the
+       same edge, F+37. IDLE and the ERROR cases of size, alignment and
        group are answered at once.
    * - core access while the core is in reset or in its clear sweep
      - ERROR.
    * - core access in progress when ``core_rst_n`` falls
-     - ERROR, unless the core answered first, in which case OKAY. A write that
-       ended in ERROR may or may not have changed the mask. The sweep clears
+     - ERROR, unless the core answered first, in which case OKAY, and an OKAY
+       read carries the register's value. A write that ended in ERROR may or
+       may not have changed the mask. The sweep clears
        state and slots in either case.
    * - core access after a core reset
      - Served when its address phase is sampled at or after the third hclk

@@ -614,7 +614,8 @@ turn them into constants.
 
 The downstream multicast replication must be reset with ``core_rst_n``. Each
 engine's credit counter therefore resets to ``RELEASE_CREDITS``, which is 8 in
-release 1.1 and 12 in release 1.2. It counts down per message and up per
+release 1.1 and 12 in release 1.2, less a message that the downstream kept over
+a reset of one edge (see `Resets`_). It counts down per message and up per
 ``rel_credit`` pulse. A pulse that would take it above ``RELEASE_CREDITS`` sets
 that engine's sticky credit error flag (STATUS[3:0]), and the counter stays at
 ``RELEASE_CREDITS``. The counter has four bits in both releases.
@@ -807,7 +808,8 @@ abutting SRAMs.
    * - read data
      - core_clk
      - hclk
-     - held while the acknowledge is high
+     - loaded where the acknowledge rises and held until the next access,
+       through a core reset too
    * - core ready
      - core_clk
      - hclk
@@ -828,8 +830,11 @@ cycle after it. A two-flop reset synchronizer would drop that transfer.
 
 ``core_rst_n`` is registered at the port and spread through five regional
 registers. The port stage forces ``arr_ready``, ``rsp_valid`` and ``rel_valid``
-low, one cycle before any logic behind them is reset, so no transfer is taken by logic that is
-about to reset. Everything else resets from the regional stage. One edge with
+low, one cycle before any logic behind them is reset, so no transfer is taken by
+logic that is about to reset. The regional stage holds them low as well, because
+after a reset of one edge the port stage is high for one cycle only, and
+``arr_ready`` would otherwise reload from the clear sweep's done flag before the
+sweep has cleared it. Everything else resets from the regional stage. One edge with
 ``core_rst_n`` sampled low is a full reset. With R the first edge at which it is
 sampled low and E the first edge at which it is sampled high again:
 
@@ -844,6 +849,8 @@ sampled low and E the first edge at which it is sampled high again:
    * - R+2
      - every lane, the crossbar, banks, queues, engines and the configuration
        port reset. Statuses and messages in flight are lost.
+   * - E+1
+     - the last regional reset edge, which sets the credit counters
    * - E+2
      - logic leaves reset and the clear sweep writes index 0 of every bank
    * - E+257
@@ -853,8 +860,17 @@ sampled low and E the first edge at which it is sampled high again:
        four lanes
 
 A core reset alone loses the statuses of arrivals in flight, empties the
-queues, resets the credit counters to ``RELEASE_CREDITS`` and the staged MASK_LO
-to zero, and runs the clear sweep (256 cycles). The sweep leaves every group
+queues, resets the credit counters and the staged MASK_LO, and runs the clear
+sweep (256 cycles). Each credit counter is set at E+1, the engines' last reset
+edge, to ``RELEASE_CREDITS`` less one if its ``rel_valid`` was sampled high at
+E, since the downstream, out of reset at E, keeps that message. Only a reset of
+one edge lets a message through at E. The returned-credit register is cleared
+at every regional reset edge, so credits sampled from R+1 through E+1 are
+ignored, and the downstream must return the credit of that message at E+2 or
+later. The configuration port's read data has no reset.
+An acknowledge that the slave catches before the reset clears it then still
+ends the transfer OKAY with the register's value, and the read data never
+changes under the slave's synchronizer. The sweep leaves every group
 disabled with empty slots and keeps the masks. While the core is in reset or in
 its sweep, the slave answers accesses that need the core with ERROR.
 
