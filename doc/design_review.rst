@@ -86,13 +86,21 @@ core clock.
      - With two-flop reset synchronizers the slave is still in reset for the
        master's first transfer after ``hresetn`` rises, which is dropped. On a
        core reset ``arr_ready`` is still high at the edge that clears the skid
-       buffer, so a flit is taken by logic in reset.
+       buffer, so a flit is taken by logic in reset. After a core reset of one
+       edge the port stage is high for a single cycle, so a port that only it
+       closes reopens before the clear sweep, a read acknowledged just before
+       the reset must not lose its data, and the downstream keeps the message
+       sampled at E.
      - high
      - Both resets are synchronous to their clocks. ``hresetn`` is the fabric's
        reset directly. ``core_rst_n`` is registered and spread through regional
-       registers, and the ports close from the first stage and open after the
-       clear sweep.
-     - ``test=fabric_reset``, ``test=core_reset``
+       registers. The ports close from the first stage, stay closed through the
+       regional stage and open after the clear sweep. The read data has no
+       reset, and each engine's credits after a reset leave out a message
+       sampled at E.
+     - ``test=fabric_reset``, ``test=core_reset``, ``test=one_edge_reset``,
+       ``test=reset_read`` (both clock setups), ``test=reset_credits`` (both
+       downstream behaviours)
    * - R8
      - A 64-bit mask written as two 32-bit turns is half old and half new in
        between. An arrival can complete a torn epoch and release a port that is

@@ -225,6 +225,8 @@ module einbeck_brs_tb;
   logic [3:0] credit_next = 4'd0;
   bit log_releases = 1'b0;
   int release_banks [ENGINES][$];
+  longint downstream_reset_edge = -100;
+  logic [3:0] sent_at_release = 4'd0;
 
   // Core reset tracking
   bit monitoring = 1'b0;
@@ -234,6 +236,7 @@ module einbeck_brs_tb;
   bit sweep_wait [LANES] = '{default: 1'b0};
   longint ready_rise [LANES] = '{default: 0};
   longint first_accept [LANES] = '{default: 0};
+  longint offered_since [LANES] = '{default: NEVER};
 
   function automatic int bank_of(int group);
     return group % BANKS;
@@ -746,25 +749,38 @@ module einbeck_brs_tb;
     pending_t entry;
     logic [31:0] message;
     logic [3:0] credit_pulse;
+    bit sweeping;
+    bit downstream_in_reset;
     int bank;
     int arrivals;
     int releases;
     now = cycle;
     closed = core_down && now >= core_reset_drive + 3;
+    sweeping = !lanes_open() && now >= core_reset_drive + 3;
     arrivals = 0;
     releases = 0;
 
     // Acceptances
     for (int lane = 0; lane < LANES; lane++) begin
-      // The first edge sampling core_rst_n high is E, one after the release was driven
-      if (sweep_wait[lane]) begin
+      if (!lane_valid[lane]) begin
+        offered_since[lane] = NEVER;
+      end else if (offered_since[lane] == NEVER) begin
+        offered_since[lane] = now;
+      end
+
+      // The first edge sampling core_rst_n high is E, one after the release was driven. After a reset
+      // of one edge E is R+1, at which a lane may still take an arrival, so the wait is judged from R+2.
+      if (sweep_wait[lane] && now >= core_reset_drive + 3) begin
         if (arr_ready[lane] === 1'b1) begin
           if (now - (core_release_drive + 1) != SWEEP_OPEN) begin
-            fail($sformatf("lane %0d ready at E+%0d after core reset, expected E+%0d", lane,
-                           now - (core_release_drive + 1), SWEEP_OPEN));
+            fail($sformatf("lane %0d arr_ready high at E+%0d after a core reset of %0d edges, expected low until E+%0d",
+                           lane, now - (core_release_drive + 1), core_release_drive - core_reset_drive, SWEEP_OPEN));
           end
           sweep_wait[lane] = 1'b0;
           ready_rise[lane] = now;
+        end else if (arr_ready[lane] !== 1'b0) begin
+          fail($sformatf("lane %0d arr_ready is %b at E+%0d after core reset", lane, arr_ready[lane],
+                         now - (core_release_drive + 1)));
         end else if (now - (core_release_drive + 1) > SWEEP_OPEN) begin
           fail($sformatf("lane %0d still not ready at E+%0d after core reset", lane, now - (core_release_drive + 1)));
         end
@@ -792,8 +808,8 @@ module einbeck_brs_tb;
     // Statuses
     for (int lane = 0; lane < LANES; lane++) begin
       if (rsp_valid[lane] !== 1'b0) begin
-        if (core_down && now >= core_reset_drive + 3) begin
-          fail($sformatf("lane %0d rsp_valid is %b during core reset", lane, rsp_valid[lane]));
+        if (closed || sweeping) begin
+          fail($sformatf("lane %0d rsp_valid is %b during core reset or its clear sweep", lane, rsp_valid[lane]));
         end
         if (pending[lane].size() == 0) begin
           fail($sformatf("lane %0d status %h with no arrival outstanding", lane, rsp_status[16 * lane +: 16]));
@@ -823,17 +839,22 @@ module einbeck_brs_tb;
       score(batch[position]);
     end
 
-    // Release messages, matched in order per engine and bank
+    // Release messages, matched in order per engine and bank. The downstream is reset with
+    // core_rst_n and drops every message it samples while core_rst_n is low.
+    downstream_in_reset = core_rst_n !== 1'b1;
+    if (now == core_release_drive + 1) begin
+      sent_at_release = rel_valid;
+    end
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (rel_valid[engine] !== 1'b0) begin
         message = rel_msg[32 * engine +: 32];
-        if (closed) begin
-          fail($sformatf("engine %0d rel_valid is %b during core reset", engine, rel_valid[engine]));
+        if (closed || sweeping) begin
+          fail($sformatf("engine %0d rel_valid is %b during core reset or its clear sweep", engine, rel_valid[engine]));
         end
         if (credits_in_use[engine] >= RELEASE_CREDITS) begin
-          fail($sformatf("engine %0d sent a release message with no credit left", engine));
+          fail($sformatf("engine %0d sent a release message while the downstream held %0d, its depth", engine,
+                         credits_in_use[engine]));
         end
-        credits_in_use[engine]++;
         releases_seen[engine]++;
         release_count++;
         releases++;
@@ -853,14 +874,25 @@ module einbeck_brs_tb;
                                      expected_release[engine][bank][0][20:16], expected_release[engine][bank][0][15:0])
                          : "none from that bank"));
         end
-        credit_due[engine].push_back(now + credit_delay[engine]);
+        if (!downstream_in_reset) begin
+          credits_in_use[engine]++;
+          credit_due[engine].push_back(now + credit_delay[engine]);
+        end
+      end
+    end
+    if (downstream_in_reset) begin
+      downstream_reset_edge = now;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        credit_due[engine].delete();
+        credits_in_use[engine] = 0;
+        extra_credit[engine] = 0;
       end
     end
 
-    // Credit returns, one pulse per credit
+    // Credit returns, one pulse per credit, sampled from E+2 on after a core reset
     credit_pulse = 4'd0;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (!core_down) begin
+      if (now >= downstream_reset_edge + 2) begin
         if (extra_credit[engine] > 0) begin
           extra_credit[engine]--;
           credit_pulse[engine] = 1'b1;
@@ -1045,9 +1077,11 @@ module einbeck_brs_tb;
     wait_cycles(4);
   endtask
 
-  // Core reset
-  task automatic core_reset_assert();
-    @(posedge core_clk);
+  // Core reset. The reset is driven at the falling edge after edge N, so R is N+1.
+  task automatic core_reset_assert(bit at_rising_edge = 1'b0);
+    if (!at_rising_edge) begin
+      @(posedge core_clk);
+    end
     core_reset_drive = cycle;
     core_reset_ns = $realtime;
     core_down = 1'b1;
@@ -1057,11 +1091,9 @@ module einbeck_brs_tb;
     core_rst_n = 1'b0;
   endtask
 
-  task automatic core_reset_release();
-    @(posedge core_clk);
-    core_release_drive = cycle;
+  // Scoreboard after a core reset: every group disabled, nothing outstanding
+  function automatic void core_clear();
     core_down = 1'b0;
-    sweep_begin();
     model.clear();
     for (int lane = 0; lane < LANES; lane++) begin
       pending[lane].delete();
@@ -1081,13 +1113,35 @@ module einbeck_brs_tb;
         expected_release[engine][bank].delete();
         expected_after[engine][bank].delete();
       end
-      credit_due[engine].delete();
-      credits_in_use[engine] = 0;
-      extra_credit[engine] = 0;
     end
     credit_error_expected = 4'd0;
+  endfunction
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    core_release_drive = cycle;
+    sweep_begin();
+    core_clear();
     @(negedge core_clk);
     core_rst_n = 1'b1;
+  endtask
+
+  // A core reset of the given number of edges, down to one. Statuses and messages can come up to
+  // R+1, which is E after a reset of one edge, so the scoreboard is cleared after that edge. Arrivals
+  // taken then may still write their words at E or E+1, so the sweep's writes are judged from E+2.
+  task automatic core_reset_pulse(int edges, bit at_rising_edge = 1'b0);
+    core_reset_assert(at_rising_edge);
+    repeat (edges) @(posedge core_clk);
+    core_release_drive = cycle;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    if (edges == 1) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+    end
+    core_clear();
+    wait_until(core_release_drive + 3);
+    sweep_begin();
   endtask
 
   function automatic bit lanes_open();
@@ -2496,6 +2550,267 @@ module einbeck_brs_tb;
     drain();
   endtask
 
+  // Core resets of one, two and three edges while every lane offers an arrival at every edge. No
+  // lane may take one from R+2 until all four open at E+259, and traffic then resumes at full rate.
+  task automatic run_one_edge_reset();
+    longint start;
+    longint reset_edge;
+    longint release_edge;
+    real arrivals;
+    real releases;
+
+    stream_configure();
+    for (int edges = 1; edges <= 3; edges++) begin
+      stream_prefill();
+      start = cycle + 10;
+      stream_offer(start, 400);
+      wait_until(start + 100);
+
+      // Eight arrivals a lane from here on. At eight banks each lane alternates between two banks of
+      // its own, so the lanes have room when the reset comes. The first few go in before R and the
+      // rest wait through the sweep, to groups that the reset disables.
+      for (int lane = 0; lane < LANES; lane++) begin
+        offers[lane].delete();
+        for (int count = 0; count < 8; count++) begin
+          offer(lane, make_flit((lane + LANES * count) % stream_groups, 0, member_port(lane, 0), 0));
+        end
+      end
+      wait_cycles(3);
+      core_reset_pulse(edges);
+      reset_edge = core_reset_drive + 1;
+      release_edge = core_release_drive + 1;
+      wait_until(release_edge + 3);
+      @(negedge core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (offered_since[lane] > reset_edge - 2) begin
+          fail($sformatf("bench error: lane %0d offered no arrival at some edge from R-2 to E+3", lane));
+        end
+      end
+
+      // Every lane takes its waiting arrival at the edge it opens
+      while (!lanes_open()) @(posedge core_clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_accept[lane] != ready_rise[lane]) begin
+          fail($sformatf("lane %0d opened at E+%0d but took no arrival there", lane, ready_rise[lane] - release_edge));
+        end
+      end
+      drain();
+      wait_core_ready();
+      check_status();
+      for (int group = 0; group < stream_groups; group++) begin
+        set_state(group, 0, 1'b1);
+      end
+    end
+
+    stream_prefill();
+    start = cycle + 10;
+    stream_offer(start, 500);
+    measure(start + 100, start + 400, arrivals, releases);
+    $display("one edge reset: %0.3f arrivals and %0.3f releases per cycle after the resets", arrivals, releases);
+    drain();
+    if (!full_rate(arrivals) || !full_rate(releases)) begin
+      fail($sformatf("after core resets of one to three edges: %0.3f arrivals and %0.3f releases per cycle",
+                     arrivals, releases));
+    end
+    for (int group = 0; group < stream_groups; group += 7) begin
+      check_group(group);
+    end
+    check_status();
+  endtask
+
+  // Register reads with the address phase sampled k core cycles before a core reset, R being the
+  // (k+1)-th core edge after it, for every register kind. Each must end in ERROR, or OKAY with the
+  // word the register held before the reset. The resets last two or three edges, because one of a
+  // single edge is the one_edge_reset run's case.
+  task automatic run_reset_read();
+    int kinds [4] = '{MASK_LO, MASK_HI, STATE, STATUS};
+    string names [4] = '{"MASK_LO", "MASK_HI", "STATE", "STATUS"};
+    int okay [4] = '{default: 0};
+    int group;
+    int edges;
+    int measured;
+    int after;
+    logic [31:0] expected;
+    ahb_transfer_t transfer;
+    real address_ns;
+    real period;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      configure_group(bank + BANKS * 77, 64'h8000_0001_0000_0001 | (64'd1 << (8 + bank)) | (64'd1 << (40 + bank)));
+    end
+    for (int k = 0; k <= 18; k++) begin
+      foreach (kinds[kind]) begin
+        group = (k + kind) % BANKS + BANKS * 77;
+        edges = 2 + (k + kind) % 2;
+        if (kinds[kind] == STATE) begin
+          set_state(group, 16'h0100 + k, 1'b1);
+        end
+        expected = kinds[kind] == STATUS ? expected_status() : model.read_register(group, kinds[kind]);
+
+        // The bus drives the address at the next falling hclk edge, sampled half a period later
+        @(negedge hclk);
+        address_ns = $realtime + 1.5 * hclk_period_ns;
+        period = core_edges[core_edges.size() - 1] - core_edges[core_edges.size() - 2];
+        transfer = ahb_item(1'b0, register_address(group, kinds[kind]));
+        fork
+          ahb_single(transfer);
+          begin
+            after = 0;
+            forever begin
+              @(posedge core_clk);
+              if ($realtime > address_ns + 0.0005) begin
+                after++;
+              end
+              if (after == k && $realtime + period > address_ns + 0.0005) begin
+                break;
+              end
+            end
+            core_reset_pulse(edges, 1'b1);
+          end
+        join
+
+        measured = 0;
+        for (int position = core_edges.size() - 1; position >= 0 && core_edges[position] > transfer.taken_ns + 0.0005;
+             position--) begin
+          if (core_edges[position] <= core_reset_ns + 0.0005) begin
+            measured++;
+          end
+        end
+        if (transfer.taken_ns < address_ns - 0.001 || transfer.taken_ns > address_ns + 0.001 || measured != k) begin
+          fail($sformatf("bench error: %s read sampled at %0.3f ns, %0d core cycles before the reset, expected %0.3f ns and %0d",
+                         names[kind], transfer.taken_ns, measured, address_ns, k));
+        end
+        if (transfer.aborted) begin
+          fail($sformatf("bench error: the %s read was cut by a fabric reset", names[kind]));
+        end
+        if (!transfer.error && transfer.rdata !== expected) begin
+          fail($sformatf("%s read of group %0d sampled %0d core cycles before a core reset of %0d edges ended OKAY with hrdata %h, expected %h or ERROR",
+                         names[kind], group, k, edges, transfer.rdata, expected));
+        end
+        okay[kind] += transfer.error ? 0 : 1;
+        wait_core_ready();
+      end
+    end
+    $display("reset read: OKAY in %0d, %0d, %0d and %0d of 19 reads of MASK_LO, MASK_HI, STATE and STATUS, the rest ERROR",
+             okay[0], okay[1], okay[2], okay[3]);
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      check_group(bank + BANKS * 77);
+    end
+    check_status();
+  endtask
+
+  // Completions on one engine with its credits held back: it must send exactly the given number.
+  // Groups bank + BANKS (110 + lane) each have one port, on that engine.
+  task automatic count_sends(int engine, int expected);
+    int sent_before;
+    longint start;
+    int lane;
+    int bank;
+    withhold[engine] = 1'b1;
+    sent_before = releases_seen[engine];
+    start = cycle + 4;
+    for (int count = 0; count < RELEASE_CREDITS + 4; count++) begin
+      lane = count % LANES;
+      bank = (count / LANES + lane) % BANKS;
+      offer(lane, single_member_flit(bank + BANKS * (110 + lane), 0), start);
+    end
+    wait_cycles(150);
+    if (releases_seen[engine] - sent_before != expected) begin
+      fail($sformatf("engine %0d sent %0d messages with its credits held back, expected %0d", engine,
+                     releases_seen[engine] - sent_before, expected));
+    end
+    withhold[engine] = 1'b0;
+    drain();
+  endtask
+
+  // A core reset of one edge while engine 2 sends a message at every edge, so that the downstream
+  // takes the one sampled at E. The downstream returns its credit at E+2 and in a second round at
+  // E+7, or with +downstream=hold keeps it through the sweep.
+  task automatic run_reset_credits();
+    int engine;
+    bit hold;
+    string choice;
+    int late [$];
+    int bank;
+    int next_epoch [LANES][BANK_PLACES];
+    logic [31:0] data;
+    longint start;
+
+    engine = 2;
+    hold = $value$plusargs("downstream=%s", choice) && choice == "hold";
+    late.push_back(1);
+    if (!hold) begin
+      late.push_back(6);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        configure_group(bank + BANKS * (110 + lane), 64'd1 << (16 * engine + 4 + lane));
+      end
+    end
+
+    foreach (late[trial]) begin
+      // Every arrival completes an epoch of a group that only its own lane feeds. The lanes walk over
+      // the banks, which complete three or four epochs a cycle, so the engine sends at every edge once
+      // its queues are full.
+      start = cycle + 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          next_epoch[lane][bank] = 0;
+        end
+        for (int count = 0; count < 150; count++) begin
+          bank = (count + lane) % BANKS;
+          offer(lane, make_flit(bank + BANKS * (110 + lane), next_epoch[lane][bank], 16 * engine + 4 + lane, 0), start);
+          next_epoch[lane][bank]++;
+        end
+      end
+      wait_until(start + 120);
+
+      // From the reset on, the downstream returns the message's credit late, or holds it
+      fork
+        core_reset_pulse(1);
+        begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          credit_delay[engine] = late[trial];
+          withhold[engine] = hold;
+          for (int lane = 0; lane < LANES; lane++) begin
+            offers[lane].delete();
+          end
+        end
+      join
+      if (sent_at_release[engine] !== 1'b1) begin
+        fail($sformatf("bench error: engine %0d sent no message at E, which this run needs", engine));
+      end
+      if (hold && credits_in_use[engine] != 1) begin
+        fail($sformatf("bench error: the downstream holds %0d messages after the reset, expected the one taken at E",
+                       credits_in_use[engine]));
+      end
+
+      // The groups come back after the sweep, and no credit error may show
+      while (!lanes_open() || !lanes_quiet()) @(posedge core_clk);
+      wait_core_ready();
+      credit_delay[engine] = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          set_state(bank + BANKS * (110 + lane), 0, 1'b1);
+        end
+      end
+      config_read(0, STATUS, data);
+      if (data !== expected_status()) begin
+        fail($sformatf("STATUS reads %h after a core reset of one edge, expected %h, with engine %0d's message at E %s",
+                       data, expected_status(), engine, hold ? "still held" : $sformatf("returned at E+%0d", late[trial] + 1)));
+      end
+
+      // While the downstream holds that message the engine has one credit less
+      if (hold) begin
+        count_sends(engine, RELEASE_CREDITS - 1);
+      end
+      count_sends(engine, RELEASE_CREDITS);
+      check_status();
+    end
+  endtask
+
   // Fabric reset alone, during transfers, with arrivals running throughout
   task automatic fabric_pulse(int delay, int width, int first_group, int second_group, logic [31:0] first_data,
                               logic [31:0] second_data, output ahb_transfer_t second);
@@ -3219,7 +3534,7 @@ module einbeck_brs_tb;
 
   // Start-up, then the run named by +test=
   string run_names [$] = '{"latency", "workload", "stepping", "hazard", "config", "core_reset", "fabric_reset",
-                           "backpressure", "classify", "cases"};
+                           "backpressure", "classify", "cases", "one_edge_reset", "reset_read", "reset_credits"};
   bit run_started = 1'b0;
   bit run_finished = 1'b0;
 
@@ -3257,5 +3572,8 @@ module einbeck_brs_tb;
   initial begin wait (run_started); if (test_name == "backpressure") begin run_backpressure(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "classify") begin run_classify(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "cases") begin run_cases(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "one_edge_reset") begin run_one_edge_reset(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "reset_read") begin run_reset_read(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "reset_credits") begin run_reset_credits(); run_finished = 1'b1; end end
 
 endmodule
