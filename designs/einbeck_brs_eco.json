@@ -66,12 +66,7 @@
       "+test=fabric_reset +core_period_ns=2.5",
       "+test=backpressure",
       "+test=classify",
-      "+test=cases",
-      "+test=one_edge_reset",
-      "+test=reset_read",
-      "+test=reset_read +core_period_ns=2.5",
-      "+test=reset_credits",
-      "+test=reset_credits +downstream=hold"
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

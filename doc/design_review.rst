@@ -98,9 +98,10 @@ core clock.
        regional stage and open after the clear sweep. The read data has no
        reset, and each engine's credits after a reset leave out a message
        sampled at E.
-     - ``test=fabric_reset``, ``test=core_reset``, ``test=one_edge_reset``,
-       ``test=reset_read`` (both clock setups), ``test=reset_credits`` (both
-       downstream behaviours)
+     - ``test=fabric_reset`` at both clock setups, which ends with the reads
+       cut by a core reset, and ``test=core_reset``, which goes on with resets
+       of one to three edges and with the downstream returning or holding the
+       message sampled at E
    * - R8
      - A 64-bit mask written as two 32-bit turns is half old and half new in
        between. An arrival can complete a torn epoch and release a port that is

@@ -2727,10 +2727,8 @@ module einbeck_brs_tb;
   // A core reset of one edge while engine 2 sends a message at every edge, so that the downstream
   // takes the one sampled at E. The downstream returns its credit at E+2 and in a second round at
   // E+7, or with +downstream=hold keeps it through the sweep.
-  task automatic run_reset_credits();
+  task automatic run_reset_credits(bit hold);
     int engine;
-    bit hold;
-    string choice;
     int late [$];
     int bank;
     int next_epoch [LANES][BANK_PLACES];
@@ -2738,7 +2736,6 @@ module einbeck_brs_tb;
     longint start;
 
     engine = 2;
-    hold = $value$plusargs("downstream=%s", choice) && choice == "hold";
     late.push_back(1);
     if (!hold) begin
       late.push_back(6);
@@ -3567,13 +3564,32 @@ module einbeck_brs_tb;
   initial begin wait (run_started); if (test_name == "stepping") begin run_stepping(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "hazard") begin run_hazard(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "config") begin run_config(); run_finished = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "core_reset") begin run_core_reset(); run_finished = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "fabric_reset") begin run_fabric_reset(); run_finished = 1'b1; end end
+  initial begin
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      wait_core_ready();
+      run_one_edge_reset();
+      wait_core_ready();
+      run_reset_credits(1'b0);
+      wait_core_ready();
+      run_reset_credits(1'b1);
+      run_finished = 1'b1;
+    end
+  end
+  initial begin wait (run_started); if (test_name == "fabric_reset") begin run_fabric_reset(); run_reset_read(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "backpressure") begin run_backpressure(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "classify") begin run_classify(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "cases") begin run_cases(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "one_edge_reset") begin run_one_edge_reset(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "reset_read") begin run_reset_read(); run_finished = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "reset_credits") begin run_reset_credits(); run_finished = 1'b1; end end
+  initial begin
+    string choice;
+    wait (run_started);
+    if (test_name == "reset_credits") begin
+      run_reset_credits($value$plusargs("downstream=%s", choice) && choice == "hold");
+      run_finished = 1'b1;
+    end
+  end
 
 endmodule
