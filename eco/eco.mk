@@ -26,7 +26,7 @@ $(ECO_SRC)/done: $(ECO_BUILD)/sources.hash
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/bench.patch
 	touch $@
 
-# Release 2.0's rebuild against its release run's checksums (run 19), and the same check on a
+# Release 2.0's rebuild against its release run's checksums (run 22), and the same check on a
 # changed netlist, which it must reject. Both run on the compact layout's folder whatever
 # LAYOUT is.
 COMPACT_BASE_BUILD := build/compact/flow

@@ -30,21 +30,21 @@ einbeck_brs_compact,bench_status_latency_max_cycles,6
 einbeck_brs_compact,bench_status_latency_min_cycles,6
 einbeck_brs_compact,bench_workload_window_begin_ns,1693.1
 einbeck_brs_compact,bench_workload_window_end_ns,2603.1
-einbeck_brs_compact,cell_area_um2,6968.58
+einbeck_brs_compact,cell_area_um2,6970.52
 einbeck_brs_compact,core_area_um2,39947.6
 einbeck_brs_compact,die_area_um2,40816.1
 einbeck_brs_compact,excepted_endpoints,324
 einbeck_brs_compact,exceptions,12
-einbeck_brs_compact,hold_slack_ns,0.001853
+einbeck_brs_compact,hold_slack_ns,0.00265
 einbeck_brs_compact,max_delays_ns,10.909
 einbeck_brs_compact,period_ns,0.909
-einbeck_brs_compact,power_mw,100.364
+einbeck_brs_compact,power_mw,100.398
 einbeck_brs_compact,release_rate_of_banks_half,1
-einbeck_brs_compact,setup_slack_ns,0.007866
+einbeck_brs_compact,setup_slack_ns,0.005054
 einbeck_brs_compact,status_latency_spread_cycles,0
-einbeck_brs_compact,synth_cells,35458
-einbeck_brs_compact,timed_endpoints,39190
-einbeck_brs_compact,wire_length_um,563448
+einbeck_brs_compact,synth_cells,35401
+einbeck_brs_compact,timed_endpoints,39206
+einbeck_brs_compact,wire_length_um,561707
 einbeck_brs_eco,arrival_rate_of_banks_half,1
 einbeck_brs_eco,bench_arrivals_per_cycle,4
 einbeck_brs_eco,bench_banks,8
