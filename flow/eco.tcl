@@ -48,7 +48,21 @@ foreach inst [$block getInsts] {
 }
 source flow/route_layers.tcl
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -repair_tns 100 -verbose
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering \
+    -match_cell_footprint -repair_tns 100 -verbose
+
+# The repair's last phase sized a cell up to a wider one in run 22 although only swaps were
+# asked for, which left it unrouted on the routed placement. A change of width is undone.
+set undone 0
+foreach inst [$block getInsts] {
+    set old [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    if {[[$inst getMaster] getWidth] != [$old getWidth]} {
+        utl::warn FLW 88 "eco: [$inst getName] [[$inst getMaster] getName] is not as wide as [$old getName]; undone"
+        $inst swapMaster $old
+        incr undone
+    }
+}
+utl::info FLW 89 "eco: $undone changes of width undone"
 
 # Hold misses that the margin at global route left: on each missing path, the cell with the
 # most setup slack in hand is turned one flavour slower (SLVT to LVT, LVT to RVT), one cell a
