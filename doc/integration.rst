@@ -15,7 +15,11 @@ release 1.1's function in a smaller outline (see `Release 2.0`_).
 
 Figures marked run 12 come from the database of release 1.1, made by the release
 run (run 12) from an empty build folder, which passed sign-off. Its layout and
-its views are those of the working run 11 to the last byte. Since release 1.0 the ports have cells of the block beside
+its views are those of the working run 11 to the last byte. Releases 1.1 and
+2.0 were laid out again in run 22 with the core reset mends. Their pins, LEF and
+integration SDC are unchanged, but their boundary timing is new, so a top must
+read the views in the hand-off folders rather than the run 12 and run 17 timing
+figures below, which are of the layouts before the mends. Since release 1.0 the ports have cells of the block beside
 their pins, each clock pin has a buffer of its own, and the block carries spare
 cells. Every SRAM has a typical view only, so each figure that rests on SRAM
 timing or SRAM power is marked as an estimate.

@@ -2,6 +2,11 @@
 Release 1.2
 ===========
 
+This record is of release 1.2 as it was made up to commit a44444f (runs 13 and
+14). Since run 22 release 1.2 is laid out from its own RTL in release 1.1's
+outline, with the core reset mends (`Core reset mends <core_reset.rst>`_), and
+the metal change below runs only at that commit.
+
 Release 1.2 changes two things in release 1.1's function, in metal only. The
 release engines get 12 credits instead of 8, for a replication stage that holds
 12 messages per engine, and STATUS[15:12] reads a metal revision of 1. The base

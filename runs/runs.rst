@@ -256,3 +256,14 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - n/a
      - n/a
      - `Release 3.0 <release_3_0.rst>`_
+   * - 22
+     - RTL of fcefe84 (core reset mends)
+     - releases 1.1 and 2.0 laid out again from an empty folder and signed off with ``--record``; release 2.0 also with ``--release``; release 1.1 built again from its ECO after a cell that the ECO widened failed ``lvs``; release 1.2's route stopped
+     - +5.55 (1.1), +5.05 (2.0)
+     - 0
+     - +2.39 (1.1), +2.65 (2.0)
+     - 0
+     - 0
+     - 6,974.6 (1.1), 6,970.5 (2.0)
+     - 43,906 placed (1.1), 43,849 placed (2.0)
+     - `Core reset mends <core_reset.rst>`_
