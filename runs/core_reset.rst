@@ -144,7 +144,7 @@ hold +2.4 ps on the flow's extraction).
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
    * - sign-off with ``--release``
-     - not run
+     - SIGNOFF PASS, 30 checks, ``record`` 25 of 25
      - SIGNOFF PASS, 30 checks, ``record`` 25 of 25
 
 Release 2.0's worst setup path now runs from engine 3's credit counter to queue
@@ -174,6 +174,5 @@ by more than 5 ps, the largest being the setup constraints of some
 ``scan_out[2]`` (193 ps earlier at SS in release 2.0). ``runs/core_reset_views.txt``
 holds the comparisons.
 
-What was not run: release 1.2's layout, views and sign-off; ``--release`` on
-release 1.1; the speed grade beyond CI's global placement; the Murphi
+What was not run: release 1.2's layout, views and sign-off; the speed grade beyond CI's global placement; the Murphi
 models, which the mends do not touch.

@@ -258,7 +258,7 @@ the worst of all modes and corners, and DRC counts the judged markers.
      - `Release 3.0 <release_3_0.rst>`_
    * - 22
      - RTL of fcefe84 (core reset mends)
-     - releases 1.1 and 2.0 laid out again from an empty folder and signed off with ``--record``; release 2.0 also with ``--release``; release 1.1 built again from its ECO after a cell that the ECO widened failed ``lvs``; release 1.2's route stopped
+     - releases 1.1 and 2.0 laid out again from an empty folder and signed off with ``--record`` and then ``--release``; release 1.1 built again from its ECO after a cell that the ECO widened failed ``lvs``; release 1.2's route stopped
      - +5.55 (1.1), +5.05 (2.0)
      - 0
      - +2.39 (1.1), +2.65 (2.0)

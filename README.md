@@ -8,7 +8,7 @@ The picture is release 1.1's layout of run 22, cells in grey, spare cells in yel
 
 ## Status
 
-Releases 1.1 and 2.0 carry the core reset mends of commit fcefe84 (`runs/core_reset.rst`): after a core reset of one edge `arr_ready` stays low until E+259, a register read cut by a core reset ends in ERROR or OKAY with the register's value, and each engine's credits after a one-edge reset leave out the message that the downstream kept from E. Run 22 laid both out again from an empty build folder at commit c176022, release 1.1 again from its ECO stage on with the ECO script of commit 9ffd796 (the RTL and flow of every later commit), and signed them off in its folder: `signoff run signoff/einbeck_brs.toml --record` gave SIGNOFF PASS for `einbeck_brs` (29 checks passed) after release 1.1 was built again from its ECO stage with the fix of commit 9ffd796 (the first sign-off had failed `lvs` and `parasitics` at one cell that the ECO had widened), and `signoff run signoff/einbeck_brs_compact.toml --record` gave SIGNOFF PASS for `einbeck_brs_compact` (29 passed). `signoff run signoff/einbeck_brs_compact.toml --release` on the same folder then gave SIGNOFF PASS (30 passed, `rebuilt` 9 of 9, `record` 25 of 25 and `goals` 6 of 6 among them). Our own checks pass on both netlists and sets of views, except that `make design-targets` fails release 1.1's port-cell rule on `scan_en` (Known weaknesses). The committed views in `handoff/` and `handoff/release_2_0` are run 22's, and `runs/signoff.csv` holds its figures. `signoff run --release` has been run on release 2.0 only.
+Releases 1.1 and 2.0 carry the core reset mends of commit fcefe84 (`runs/core_reset.rst`): after a core reset of one edge `arr_ready` stays low until E+259, a register read cut by a core reset ends in ERROR or OKAY with the register's value, and each engine's credits after a one-edge reset leave out the message that the downstream kept from E. Run 22 laid both out again from an empty build folder at commit c176022, release 1.1 again from its ECO stage on with the ECO script of commit 9ffd796 (the RTL and flow of every later commit), and signed them off in its folder: `signoff run signoff/einbeck_brs.toml --record` gave SIGNOFF PASS for `einbeck_brs` (29 checks passed) after release 1.1 was built again from its ECO stage with the fix of commit 9ffd796 (the first sign-off had failed `lvs` and `parasitics` at one cell that the ECO had widened), and `signoff run signoff/einbeck_brs_compact.toml --record` gave SIGNOFF PASS for `einbeck_brs_compact` (29 passed). `signoff run signoff/einbeck_brs_compact.toml --release` on the same folder then gave SIGNOFF PASS (30 passed, `rebuilt` 9 of 9, `record` 25 of 25 and `goals` 6 of 6 among them). Our own checks pass on both netlists and sets of views, except that `make design-targets` fails release 1.1's port-cell rule on `scan_en` (Known weaknesses). The committed views in `handoff/` and `handoff/release_2_0` are run 22's, and `runs/signoff.csv` holds its figures. `signoff run --release` on the same folder then gave SIGNOFF PASS for `einbeck_brs` too (30 passed, `rebuilt` 9 of 9 and `record` 25 of 25 among them).
 
 Release 1.2 (`einbeck_brs_eco`, 12 credits) with the mends is **not yet signed off**. Its metal-only change of release 1.1 (runs 13 and 14, signed off with `--release` at commit b151325, views in `handoff/release_1_2`) was derived by hand on release 1.1's netlist before the mends, so it does not carry them and cannot be made on the new netlist. Release 1.2 is now laid out from its own RTL in release 1.1's outline (`LAYOUT=release_1_2`, the second chain of `make signoff`), with its sign-off configuration reading that layout. In run 22 its detailed route was stopped after 73 minutes, in its first optimization pass, to leave the machine to the other two releases, so it has no GDS, views or sign-off yet, and `handoff/release_1_2` still holds the views of the release without the mends. The metal-only change's scripts stay in `eco/` and run at commit a44444f.
 
