@@ -402,8 +402,13 @@ a full reset of its domain.
 
 Start-up runs as follows.
 
-1. Start both clocks and assert both resets for at least one edge of their own
-   clock. The downstream multicast replication is reset with ``core_rst_n``.
+1. Start both clocks and assert both resets. ``hresetn`` must be sampled low at
+   one hclk edge or more. At power-up ``core_rst_n`` must be sampled low at two
+   ``core_clk`` edges or more: with R the first edge at which it is sampled low,
+   ``arr_ready``, ``rsp_valid``, ``rel_valid`` and ``rel_msg`` show up to R+1 the
+   values that their flops powered up with, and a downstream out of reset at R+1
+   would keep one as a release message of no barrier. The downstream multicast
+   replication is reset with ``core_rst_n``.
 2. Release the resets in either order. ``hresetn`` may be released on any hclk
    edge, and the slave takes a transfer in the first cycle after it.
 3. Let E be the first edge at which ``core_rst_n`` is sampled high. The block

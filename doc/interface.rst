@@ -386,8 +386,11 @@ Reset behaviour
 ===============
 
 Both clocks must run while their resets are asserted. One edge with a reset
-sampled low is a full reset of its domain. No port takes a transfer while the
-logic behind it is in reset.
+sampled low is a full reset of its domain. At power-up, though, ``core_rst_n``
+must be sampled low at two edges or more, since until the edge after the first
+one sampled low the ports show their flops' power-up values, and a downstream
+out of reset at that edge would keep one as a release message. No port takes a
+transfer while the logic behind it is in reset.
 
 Core reset. Let R be the first edge at which ``core_rst_n`` is sampled low and E
 the first edge at which it is sampled high again.

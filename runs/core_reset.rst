@@ -300,3 +300,23 @@ holds the comparisons.
 
 What was not run: release 2.0, whose flow did not change; the speed grade beyond
 CI's global placement; the Murphi models.
+
+Power-up reset of one edge
+==========================
+
+The credit mend counts a message sampled at E as kept by the downstream. That
+holds for a running block, whose engines send real messages up to R+1. At
+power-up the port registers hold whatever they powered up with until the port
+stage's reset clears them at R+1, so after a reset of one edge a downstream out
+of reset at E = R+1 would keep a power-up value as a release message, and the
+engine would count a credit for it. With two or more edges the downstream is
+still in reset at R+1 and drops it.
+
+This is an input limit in the cycles of leaving reset, so the RTL stays as it
+is. The integration notes (Resets, start-up step 1) and the interface
+description (Reset behaviour) now ask for ``core_rst_n`` to be sampled low at
+two ``core_clk`` edges or more at power-up, and ``hresetn`` keeps its one edge.
+
+No run was made for this. The bench starts every run with a core reset of many
+edges, so a one-edge reset at power-up is not simulated, and nothing in the
+layouts, views or sign-off figures above changed.

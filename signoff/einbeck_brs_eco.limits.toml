@@ -1,5 +1,5 @@
-# einbeck-brs, barrier reduction slice, metal-only ECO variant: the specification's limits,
-# the same as the block's, since a metal change moves no cell, pin or outline.
+# einbeck-brs, barrier reduction slice, release 1.2 (12 release credits, revision 1) laid out in
+# release 1.1's outline: the specification's limits, the same as the block's.
 kind = "block"
 kit = "asap7"
 cells = 100000                 # twice the planned 50,000 standard cells, a ceiling
