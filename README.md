@@ -98,7 +98,7 @@ make ci
 - `make ci-compact`: release 2.0's compact layout through global placement, its `signoff run --early` and its own floorplan check, which holds it to 63% and its south pins off the M7 straps;
 - `make ci-fast`: the speed grade through global placement from its source copy at 800 ps, its `signoff run --early` and the compact floorplan check on it.
 
-A clean clone of commit 2f935e9 passed all nine steps under `.ci/run` with an empty HOME in 20 minutes, run at a lower priority beside a sign-off run; the later commits change documents and run records only. Before the chains ran side by side, seven steps took 26 to 34 minutes.
+A clean clone of commit bad7dbc passed all nine steps under `.ci/run` with an empty HOME in under 25 minutes, beside a sign-off run of release 1.2. Before the chains ran side by side, seven steps took 26 to 34 minutes.
 
 `make model` runs the two Murphi models (outside CI, about three minutes). `LAYOUT=compact` on any flow, view or check target works on release 2.0's layout in `build/compact` (`make gds LAYOUT=compact`, `make handoff LAYOUT=compact`, and so on), and `LAYOUT=release_1_2` on release 1.2's in `build/release_1_2`, which release 1.1's scripts build from a copy of the RTL with `eco/rtl.patch` applied. `make outline-derivation` measures a routed database by region for the outline's derivation. `make signoff` runs three chains side by side, one for each delivered release: each builds its layout to GDS, its hand-off views, its whole sign-off and our own checks on its netlist and views (release 2.0's with its floorplan check and `make compact-base-check`). The detailed routes and the sign-off runs take one lock in turn, so that no two routes and no route and sign-off run at once, and the sign-off runs also take turns among themselves; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` builds and checks the hand-off views alone. `make pictures` and `make congestion-map` draw the layout, the clock tree and the final netlist's global-route congestion, and `make clock-leaves`, `make worst-paths` and `make hold-compare` write the tables of the run records.
 
